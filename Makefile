@@ -33,8 +33,8 @@ place_inputs     := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/sca
 cts_inputs       := $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(SDC_FILES)
 route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FILES)
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
-                    $(SETUP) $(SDC_FILES)
-final_inputs     := $(wildcard $(BUILD_DIR)/5_eco.odb) $(BUILD_DIR)/5_route.odb flow/lib/finish.tcl $(SETUP) $(SDC_FILES)
+                    flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
+final_inputs     := $(BUILD_DIR)/5_eco.odb flow/lib/finish.tcl $(SETUP) $(SDC_FILES)
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 
@@ -60,7 +60,7 @@ $(STAMPS)/place.sha: $(BUILD_DIR)/2_floorplan.odb
 $(STAMPS)/cts.sha: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_route.odb
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_eco.odb
 
 # Stages
 define run_stage
@@ -84,10 +84,22 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.sha
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
 
-# Timing ECO on the routed database: repair on extracted parasitics, then a partial reroute
+# Timing ECO on the routed database: repair on extracted parasitics, then a partial reroute.
+# The router stops on a pin without access point (DRT-1231); the routing script then lists
+# the pin's cell, whose wires the next try clears, and exits with code 3.
+ECO_ROUTE_TRIES ?= 6
+
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_extract,$(OPENROAD) flow/lib/extract.tcl)
 	$(call run_stage,5_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+	@rm -f $(BUILD_DIR)/5_eco_retry.txt
+	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	    echo "5_eco_route: try $$try, log in $(LOGS)/5_eco_route_$$try.log"; \
+	    $(OPENROAD) flow/lib/eco_route.tcl > $(LOGS)/5_eco_route_$$try.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    if [ $$status -ne 3 ]; then tail -n 30 $(LOGS)/5_eco_route_$$try.log; exit 1; fi; \
+	done; \
+	echo "5_eco_route: pins still without access after $(ECO_ROUTE_TRIES) tries"; exit 1
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/lib/finish.tcl)
