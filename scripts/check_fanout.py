@@ -1,6 +1,6 @@
 """Register fanout: no datapath register drives more than 24 sinks.
 
-Run as: python3 scripts/check_fanout.py DATABASE.odb | NETLIST.v [--direct]
+Run as: python3 scripts/check_fanout.py DATABASE.odb | NETLIST.v [--direct] [--all]
 
 A register's sinks are the cell input pins and output ports that its output reaches,
 followed through buffers and inverters, because a buffer tree from placement or repair
@@ -9,6 +9,7 @@ ENA and SE) and scan connections (SI, SE) are not counted. With --direct only th
 the register's own output net are counted. Datapath registers are those without a reset,
 the project's convention for wide data; registers with a reset are control state and are
 listed but not judged, and so is the reset synchronizer, whose fanout is the reset tree.
+The table shows the ten worst datapath registers, and --all adds every one over the limit.
 """
 
 import argparse
@@ -99,6 +100,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="a database (.odb) or a netlist (.v)")
     parser.add_argument("--direct", action="store_true", help="count only the pins on each register's own net")
+    parser.add_argument("--all", action="store_true", help="also list every datapath register over the limit")
     args = parser.parse_args()
     if not Path(args.design).is_file():
         fail(f"{args.design} does not exist")
@@ -141,6 +143,10 @@ def main():
     print(f"{'through':>8} {'own net':>8}  {'kind':<10} register")
     for count, logical, direct, register_kind, name in judged[:10]:
         print(f"{logical:>8} {direct:>8}  {register_kind:<10} {name}")
+    if args.all and over:
+        print(f"datapath registers over {LIMIT} sinks: {len(over)}")
+        for count, logical, direct, register_kind, name in over:
+            print(f"{logical:>8} {direct:>8}  {register_kind:<10} {name}")
     if control_over:
         print(f"control registers over {LIMIT} sinks, not judged: {len(control_over)}, worst "
               + ", ".join(f"{row[4]} ({row[0]})" for row in control_over[:3]))
