@@ -3,11 +3,9 @@ Ebro-DWB integration notes
 ===========================
 
 Ebro-DWB is a hard macro for the display-processor top, placed once per eye. Each instance
-has a separate AXI4 read port, command stream and pixel stream, and one clock. The first
-floorplan has a core of 225.3 x 140.9 um and a die of 227.5 x 143.1 um, with the long edge
-south. That outline is a planned estimate from about 50,000 cells, and it is replaced by
-the outline computed from the synthesized area at RTL freeze, after which it does not
-change. All signal pins are on the
+has a separate AXI4 read port, command stream and pixel stream, and one clock. The outline
+was fixed at RTL freeze from the synthesized area: a core of 244.512 x 152.820 um and a die
+of 246.672 x 154.980 um (38,229 um2), with the long edge south. All signal pins are on the
 south edge, and the block uses M1 to M7.
 
 

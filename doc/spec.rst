@@ -47,7 +47,7 @@ Targets
        stream 400 ps
    * - Outline
      - 1.6:1 rectangle with the long edge south, 54% starting utilization, fixed at RTL
-       freeze
+       freeze: core 244.512 x 152.820 um, die 246.672 x 154.980 um
    * - Pins
      - About 480 signal pins, all on the south edge, from west to east read address, read
        data, command stream, pixel stream
@@ -803,8 +803,10 @@ its region, and the decoder and FIFO (7,000) half of the south-east corner. The 
 is used to about a quarter and is the first place to give area to if the lanes or the
 blender run dense. The prefetcher's storage alone (the 2,048-flop merge buffer, about
 1,040 flops of R skid buffer and fill pair, and four descriptors of 369 bits) is about
-4,600 flops, so its estimate of 7,000 cells is likely low. The synthesized area settles
-that at RTL freeze. This is a first floorplan. It is judged at the first placement by the
+4,600 flops, so its estimate of 7,000 cells is likely low. The synthesized area settled
+that at RTL freeze (commit 13ac16b): 73,913 cells, 11,286 flops and 10,158 um2 of cells
+with scan flops beside 9,831 um2 of macros. At 54% and 1.6:1 that fixes the core at
+244.512 x 152.820 um and the die at 246.672 x 154.980 um (38,229 um2). This is a first floorplan. It is judged at the first placement by the
 worst paths and the congestion map, and changed where they show it is wrong.
 
 Pins

@@ -23,8 +23,10 @@ slack, clocks, electrical and record failed. Every open item stands in `signoff/
 with its figure. Run 05 rebuilt the design with a balanced clock tree and routed it again; only sign-off's
 slack, clocks and electrical checks were run on it, and its rows below say so. A timing ECO
 on the routed database repairs setup and hold before its reroute, which has not finished
-yet (runs 04 and 05), so `final` still reads the routed database without it. RTL freeze is
-not declared yet, so the outline still follows the synthesized area. The figures below come
+yet (runs 04 and 05), so `final` still reads the routed database without it. **RTL freeze** is
+declared at commit `13ac16b`, and the outline is fixed from its synthesized area (core
+244.512 x 152.820 um, die 246.672 x 154.980 um). From here an RTL change needs a reason from
+a report, a review finding or a failing test, given in its commit. The figures below come
 from commit `91f8622` (run 03) and commit `2b6a1b4` (run 05), as each row names; the records
 are in `runs/`.
 
