@@ -151,12 +151,19 @@ that passes.
    * - Three mutants survive: the clock of one slot-table entry inverted at its clock
        gate, ``!row_start`` stuck at 1 in the mesh fetch's row accounting, and the
        builder's ``window_last_y_r`` loaded outside its check state
-     - Monitors in edited copies of the RTL, over the eleven runs and 240 more frames of
-       other sizes, latencies and back-pressure, never saw any of the three change a value
-       that is used. The first loads the same value half a cycle early, the second needs a
-       row start and a staging free in one cycle, which the row timing rules out, and the
-       third is reloaded with the same value before it is read. Sign-off's proofs of
-       them time out, so they count as survivors. The mutant bars still pass
+     - None of the three can change a port. The inverted entry clock loads the allocated
+       tile on the falling edge of the allocation cycle, with the value that the next
+       rising edge would load. Only the table's compare reads it, and the compare
+       registered at that rising edge is replaced before the builder uses it, because every
+       commit in ``BUILD_SLOT`` follows a ``BUILD_COMPARE`` cycle. The row count goes wrong
+       only if a row start and a staging free fall in one cycle. A free names a filled row
+       that is still held, and when that is the only held row the fetch has started the
+       next one in the cycle after its last staging write, or has none left, before the
+       blender can begin the filled row. ``window_last_y_r`` is read only in
+       ``BUILD_SLOT``, and the mutant reloads it with the same ``span_y`` in every
+       ``BUILD_MULTIPLY`` cycle before that, since the span changes only in ``BUILD_SPAN``.
+       Sign-off's proofs of them time out, so they count as survivors. The mutant bars
+       still pass
    * - The macro models cannot show a read of stale data
      - Each macro's clock is gated on its chip enable, so a macro gets no edge in an idle
        cycle and its model keeps the last word instead of going unknown. A unit that used

@@ -1071,7 +1071,8 @@ wherever ``rst_n`` moves, and that ``m_axi_arvalid`` and ``m_axi_rready`` fall a
        falling 30 ps and once rising 40 ps before an edge
    * - grid
      - Eight zones along one axis with the eye in the far cell, first on x and then on y, so
-       every zone register is used. An 18-tile-wide frame whose tile rows start with misses
+       every zone register is used. Cell 2 is narrow, so a reciprocal read for cell 2 instead
+       of cell 6 changes the weights. An 18-tile-wide frame whose tile rows start with misses
        while the tiles 16 columns away are still cached, with ``m_axi_arready`` at 40%
 
 The project's own checks cover what sign-off does not measure: a four-state simulation in

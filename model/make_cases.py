@@ -372,7 +372,9 @@ def grid_case():
     columns, rows = mesh_size(4, 2)
     write_zones(dram, rng, zones_second, 16, columns, rows, shifted)
 
-    centres = [1000, 6000, 14000, 26000, 38000, 50000, 57000, 63000]
+    # Cell 2 is 420 wide, so its reciprocal differs from that of the eye's cell 6 in every
+    # bit pair. A scale read with a wrong bit 2 of the cell index then changes the weights.
+    centres = [1000, 6000, 14000, 14420, 38000, 50000, 57000, 63000]
     commands = (configure(SOURCE_A, ZONES_A, centres, [10000, 50000])
                 + frame_packet(width_tiles, height_tiles, 60500, 30000)
                 + configure(SOURCE_A, zones_second, [20000, 45000], centres)
