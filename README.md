@@ -80,7 +80,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | One stage each, from the previous stage's database in `build/ebro_dwb/` |
-| `make eco` | The timing ECO on the routed database: repair on extracted parasitics, then a partial reroute, started again from the repaired database with more wires cleared while a pin has no access point. `final` reads its result |
+| `make eco` | The timing ECO on the routed database: repair on extracted parasitics, then a partial reroute, started again from the repaired database with more wires cleared while a pin has no access point. Its reroute has not finished on this design yet (run 06), so `final` reads the routed database |
 | `make signoff` | Every stage from a clean build folder to GDS, the whole `signoff run`, then the project's own checks |
 | `make checks`, `make checks-bad` | The project's own checks, and each check on a bad input that it must fail |
 | `python3 model/make_cases.py` | Regenerates the test cases in `tests/cases/` from the reference model |
