@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except run 03, whose figures are
+with both corners loaded in the flow's own session, except runs 03 and 06, whose figures are
 sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table.
 
@@ -77,6 +77,22 @@ sign-off's on extracted parasitics. Area is the standard-cell area with scan flo
    * - 05
      - ECO on run 05, repair done, reroute stopped (DRT-1231)
      - +0.1 (before reroute)
+     - 
+     - +10.0 (before reroute)
+     - 
+     - not run
+     - 
+   * - 06
+     - Frozen RTL, clean checkout, routed, GDS, whole sign-off (SS, TT, FF, both modes)
+     - -7.8
+     - -0.010
+     - -28.8
+     - 0
+     - 1
+     - 11,175
+   * - 06
+     - ECO on run 06, repair done, reroute stopped (DRT-1231)
+     - +0.2 (before reroute)
      - 
      - +10.0 (before reroute)
      - 

@@ -10,55 +10,54 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows the routed design of run 03. The four tile-cache banks stand on the south
+The picture shows the routed design of run 06. The four tile-cache banks stand on the south
 edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
 staging buffers in the north-east corner.
 
 ## Status
 
-**Not signed off.** The RTL, testbench, reference model and flow are complete at full size.
-The design has been routed to GDS once and put through one whole `signoff run` in both
-modes at SS, TT and FF (run 03): `SIGNOFF FAIL`, 23 checks passed, and rtl, structure,
-slack, clocks, electrical and record failed. Every open item stands in `signoff/pending`
-with its figure. Run 05 rebuilt the design with a balanced clock tree and routed it again; only sign-off's
-slack, clocks and electrical checks were run on it, and its rows below say so. A timing ECO
-on the routed database repairs setup and hold before its reroute, which has not finished
-yet (runs 04 and 05), so `final` still reads the routed database without it. **RTL freeze** is
-declared at commit `13ac16b`, and the outline is fixed from its synthesized area (core
-244.512 x 152.820 um, die 246.672 x 154.980 um). From here an RTL change needs a reason from
-a report, a review finding or a failing test, given in its commit. The figures below come
-from commit `91f8622` (run 03) and commit `2b6a1b4` (run 05), as each row names; the records
-are in `runs/`.
+**Not signed off.** RTL freeze is declared at commit `13ac16b`, and the outline is fixed
+from its synthesized area (core 244.512 x 152.820 um, die 246.672 x 154.980 um). From here
+an RTL change needs a reason from a report, a review finding or a failing test, given in
+its commit. Run 06 took the frozen RTL from a clean checkout through `make signoff` to GDS
+and one whole `signoff run` in both modes at SS, TT and FF: `SIGNOFF FAIL`, 22 checks
+passed, and slack (setup -7.8 ps, hold -28.8 ps), electrical (28 slew pins), routing and
+DRC (one M3 corner spacing) and record fail. The timing ECO repairs setup and hold on the
+routed database, but its reroute stopped with DRT-1231, so `final` reads the routed
+database without it. Every open item stands in `signoff/pending` with its figure. The
+figures below come from run 06 at commit `e305e30` unless a row names another run; the
+records are in `runs/`.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 889 ps with OCV | slack >= 0 | -159.5 ps (P5, tap selects through the crossbar) | 05, sign-off slack | open |
-| Hold at FF | slack >= 0 | -15.4 ps (m_axi_rresp into the AXI reader) | 05, sign-off slack | open |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.5 ns, hold as func | 03, sign-off | open (hold) |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | bench, workload | met |
-| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | own check, latency | met |
-| Cells | about 50,000 | 75,604 synthesized at `BLEND_MULTIPLIERS` = 5, 89,637 placed | 03 | planned size corrected in the specification |
-| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 03 | met |
-| Starting utilization | 54% | 53.9% at the floorplan, 57.5% after routing | 01, 03 | met |
-| Pins | all on the south edge, in the neighbours' order | all 475 | 01, floorplan check | met |
-| Macros | upright only, 2 um halos | all eight upright | 01, floorplan check | met |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | 03, sign-off routing | met |
-| SLVT share | <= 25% of cells | 0.8% | 03, own check | met |
-| Scan | eight chains within one flop, shift through every chain | six of 1,318 and two of 1,317; 1,026 bits shifted through all eight, all as predicted | 03, own scan shift check | met |
-| Static IR drop | <= 3% per rail | 0.76% (5.3 mV) | 03, sign-off | met |
-| DRC, LVS, routing | clean | 0 violations, LVS and routing pass | 03, sign-off | met |
-| Port register skew | within 5% or 30 ps of the mean | within the limit | 05, sign-off clocks | met |
-| Clock-pin slew at TT | <= 60 ps | 77.5 ps on 33 pins | 05, sign-off clocks | open |
-| Slew and capacitance | Liberty's limits | 62 pins over slew at SS | 05, sign-off electrical | open |
-| Stage balance at SS | every pixel stage 70% to 100% | P5 121%, P6 109%, others 100.4% to 102.1% | 03, own check | open |
-| Register fanout | <= 24 sinks per datapath register | 105 over, worst 480 | 03, own check | open |
-| Netlist against RTL | equal | equiv passes, rtl fails on 110 registers | 03, sign-off | open |
+| Setup at SS, 889 ps with OCV | slack >= 0 | -7.8 ps (tile-cache bank read data into P5, 3 endpoints) | 06, sign-off slack | open |
+| Hold at SS, TT, FF | slack >= 0 | -19.6, -22.5, -28.8 ps (the AXI reader's skid buffer, 330 endpoints at FF) | 06, sign-off slack | open |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.54 ns, hold as func | 06, sign-off | open (hold) |
+| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 06, bench | met |
+| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 06, own check | met |
+| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 81,954 placed | 06 | planned size corrected in the specification |
+| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 06 | met, fixed at RTL freeze |
+| Starting utilization | 54% | 54.9% at placement, 56.7% after routing | 06 | met |
+| Pins | all on the south edge, in the neighbours' order | all 475 | 06, floorplan check in CI | met |
+| Macros | upright only, 2 um halos | all eight upright | 06, sign-off macros | met |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | 06, sign-off routing | met |
+| SLVT share | <= 25% of cells | 0.3% | 06, own check | met |
+| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410; 1,026 bits shifted through all eight, all as predicted | 06, own scan shift check | met |
+| Static IR drop | <= 3% per rail | 0.85% (5.9 mV) | 06, sign-off | met |
+| LVS | clean | passes | 06, sign-off | met |
+| DRC and routing | clean | one M3 corner spacing at (107.09, 105.39) um | 06, sign-off | open |
+| Port register skew | within 5% or 30 ps of the mean | 28.4 ps | 06, sign-off clocks | met |
+| Clock-pin slew at TT | <= 60 ps | 50.1 ps | 06, sign-off clocks | met |
+| Slew and capacitance | Liberty's limits | 28 pins over slew at SS, worst 367 ps | 06, sign-off electrical | open |
+| Stage balance at SS | every pixel stage 70% to 100% | P5 100.9%, P6 100.2%, the others within | 06, own check | open |
+| Register fanout | <= 24 sinks per datapath register | worst 24 | 06, own check | met |
+| Netlist against RTL | equal | equiv and rtl pass | 06, sign-off | met |
 
-The testbench passes all eleven runs on the RTL and on both netlists (gatesim), coverage is
-99.6% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
-caught). Three mutants survive with no effect that a port can show;
-`doc/design_review.rst` lists them with the reason. Power on the workload is 45.1 mW, of
-which the macros' Liberty and the specification's estimates give 24.6 mW.
+The testbench passes all eleven runs on the RTL and on the final netlist (gatesim), coverage
+is 99.7% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
+caught). Three mutants survive with no effect that a port can show; `doc/design_review.rst`
+gives the reason for each. Power on the workload is 46.2 mW, of which the macros' Liberty
+and the specification's estimates give 24.6 mW. All these are run 06's.
 
 ## Using it
 
