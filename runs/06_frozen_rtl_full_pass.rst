@@ -146,8 +146,9 @@ What each class needs next:
   tree, which the ECO's ``repair_design`` buffers (5 nets, 14 buffers).
 - Routing and DRC: one M3 corner spacing that the router did not report. The ECO's reroute
   covers that region, and a rerun of it is the first thing to check.
-- Record: ``runs/signoff.csv`` comes from a second whole run with ``--record`` on this
-  database.
+- Record: ``runs/signoff.csv`` now holds the figures of a second whole run with
+  ``--record`` on this database, whose verdict matched 06b apart from the pending rows that
+  it still carried.
 
 Run 06a, on the same layout before the nets were renamed, failed equivalence, rtl,
 structure, crossings, power, IR drop and gate-level simulation because Yosys stopped

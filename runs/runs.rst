@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
 with both corners loaded in the flow's own session, except runs 03 and 06, whose figures are
 sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
-9,831 um2, come on top). Each run has a record beside this table.
+9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
+sign-off's main figures of run 06, written by ``signoff run signoff/ebro_dwb.toml --record``
+on that database, for its record check.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ an RTL change needs a reason from a report, a review finding or a failing test, 
 its commit. Run 06 took the frozen RTL from a clean checkout through `make signoff` to GDS
 and one whole `signoff run` in both modes at SS, TT and FF: `SIGNOFF FAIL`, 22 checks
 passed, and slack (setup -7.8 ps, hold -28.8 ps), electrical (28 slew pins), routing and
-DRC (one M3 corner spacing) and record fail. The timing ECO repairs setup and hold on the
+DRC (one M3 corner spacing) fail, and record failed until `runs/signoff.csv` was written by a second run with `--record`. The timing ECO repairs setup and hold on the
 routed database, but its reroute stopped with DRT-1231, so `final` reads the routed
 database without it. Every open item stands in `signoff/pending` with its figure. The
 figures below come from run 06 at commit `e305e30` unless a row names another run; the
