@@ -1079,4 +1079,5 @@ The project's own checks cover what sign-off does not measure: a four-state simu
 which no control output is unknown after reset, a scan shift simulation through every
 chain, the floorplan check (utilization, aspect ratio, keep-outs, pin edge and order,
 macro halos and orientation, chains and routing layers), the SLVT share, the latency, the
-stage balance and the register fanout limit.
+stage balance and the register fanout limit. Ebro-DWB is hardened as one flat level with no
+hardened partition inside, so there is no flat timing across a hierarchy to check.
