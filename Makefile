@@ -34,11 +34,12 @@ cts_inputs       := $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clo
 route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FILES)
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
                     flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
-final_inputs     := $(BUILD_DIR)/5_eco.odb flow/lib/finish.tcl $(SETUP) $(SDC_FILES)
+eco_vt_inputs    := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/lib/eco_vt.tcl $(SETUP) $(SDC_FILES)
+final_inputs     := $(BUILD_DIR)/5_eco_vt.odb flow/lib/finish.tcl $(SETUP) $(SDC_FILES)
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan place cts route eco final ci-flow flow-checks check-floorplan early \
+.PHONY: synth floorplan place cts route eco eco-vt final ci-flow flow-checks check-floorplan early \
         floorplan-bad-case clean-flow FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -47,6 +48,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
+eco-vt: $(BUILD_DIR)/5_eco_vt.odb
 final: $(BUILD_DIR)/6_final.odb
 
 # Stamps
@@ -60,7 +62,8 @@ $(STAMPS)/place.sha: $(BUILD_DIR)/2_floorplan.odb
 $(STAMPS)/cts.sha: $(BUILD_DIR)/3_place.odb
 $(STAMPS)/route.sha: $(BUILD_DIR)/4_cts.odb
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb
-$(STAMPS)/final.sha: $(BUILD_DIR)/5_eco.odb
+$(STAMPS)/eco_vt.sha: $(BUILD_DIR)/5_eco.odb
+$(STAMPS)/final.sha: $(BUILD_DIR)/5_eco_vt.odb
 
 # Stages
 define run_stage
@@ -90,6 +93,10 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_extract,$(OPENROAD) flow/lib/extract.tcl)
 	$(call run_stage,5_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	$(call run_stage,5_eco_route,$(OPENROAD) flow/lib/eco_route.tcl)
+
+# Threshold swap for the hold misses that the reroute leaves, with no wire changed
+$(BUILD_DIR)/5_eco_vt.odb: $(STAMPS)/eco_vt.sha
+	$(call run_stage,5_eco_vt,$(OPENROAD) flow/lib/eco_vt.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha
 	$(call run_stage,6_final,$(OPENROAD) flow/lib/finish.tcl)
