@@ -135,7 +135,9 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 .PHONY: signoff signoff-run ci ci-model ci-function ci-rtl-checks
 
+# The sign-off command makes its output folder only once it runs, after tee has opened the log
 signoff: $(BUILD_DIR)/6_final.odb views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	-signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	-$(MAKE) checks CHECKS_DB=$(BUILD_DIR)/6_final.odb CHECKS_NETLIST=$(BUILD_DIR)/6_final.v \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef 2>&1 | tee build/checks.log
