@@ -9,10 +9,11 @@ of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal p
 the south edge, and the block uses M1 to M7.
 
 The clock figures below come from the views that ``make views`` built from the final
-database of run 07 (commit ``3bff46f``), which are the ones committed in ``handoff/``.
-Figures that name run 06 were measured on its routed database (commit ``e305e30``), and
-the pins and chains are unchanged since then. The block is not signed off yet: one hold
-endpoint misses by 0.4 ps at FF.
+database of run 08 (commit ``1c4f95c``), the signed-off release 1.0, which are the ones
+committed in ``handoff/``. Figures that name run 06 were measured on its routed database
+(commit ``e305e30``), and the pins and chains are unchanged since then. Hold inside the
+block closes with at least 6 ps at FF, which is kept for flat timing at the top, where a
+block's own hold paths can read a few ps worse than in the block alone.
 
 
 Hand-off views
@@ -149,16 +150,15 @@ at x = 2.808 um and the first ``VDD`` strap at x = 3.852 um. The top grid lands 
 from east-west M8 straps with V7 vias at every crossing. M8 and M9 over the block belong to
 the top grid. The specification's SRAM estimates are 2.0 mW for each of the six 256x128
 macros and 1.2 mW for each of the two 256x64 macros, 14.4 mW in all. The block drew
-46.3 mW on the workload run of run 07, of which the macros take 24.6 mW.
+46.3 mW on the workload run of run 08, of which the macros take 24.6 mW.
 
 IR-drop share
 -------------
 
 The static drop limit is 3% per rail (21 mV at 0.7 V) from the bumps to the cells. The
 block's own drop, measured by sign-off from its M7 supply pins, was 0.84% (5.9 mV) in run
-07 at commit ``3bff46f``. Drops along the path add, so the top's grid may drop at most
-2.16% (15.1 mV) from the bumps to the block's M7 pins. That share is recomputed from the
-block's drop in the final run.
+08 at commit ``1c4f95c``. Drops along the path add, so the top's grid may drop at most
+2.16% (15.1 mV) from the bumps to the block's M7 pins.
 
 
 Clock and reset
@@ -169,7 +169,7 @@ contains its clock tree from the pin. The port budgets count from the mean clock
 the block's registers, so the top's tree must deliver the edge to ``clk`` early by the mean
 insertion delay, which brings it to the block's registers together with the top's own.
 
-.. list-table:: Clock insertion delay from an ideal edge at ``clk``, run 07
+.. list-table:: Clock insertion delay from an ideal edge at ``clk``, run 08
    :header-rows: 1
    :widths: 34 30 36
 

@@ -2,10 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a and 07, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c and 08, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
-sign-off's main figures of run 07, written by ``signoff run signoff/ebro_dwb.toml --record``
+sign-off's main figures of run 08, written by ``signoff run signoff/ebro_dwb.toml --record``
 on that database, for its record check.
 
 .. list-table::
@@ -113,6 +113,22 @@ on that database, for its record check.
      - +2.9
      - 0
      - -0.4 (FF, 1 endpoint)
+     - 0
+     - 0
+     - 11,249
+   * - 07c
+     - Threshold swap on run 07's ECO database, final, views, whole sign-off
+     - +2.9
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 11,249
+   * - 08
+     - Release: ``make signoff`` from a clean checkout, whole sign-off, ``SIGNOFF PASS``
+     - +2.9
+     - 0
+     - +6.0 (FF)
      - 0
      - 0
      - 11,249

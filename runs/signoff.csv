@@ -6,7 +6,7 @@ ebro_dwb,core_area_um2,37366.3
 ebro_dwb,die_area_um2,38229.2
 ebro_dwb,excepted_endpoints,108
 ebro_dwb,exceptions,8
-ebro_dwb,hold_slack_ns,-0.000445
+ebro_dwb,hold_slack_ns,0.006037
 ebro_dwb,max_delays_ns,10.889
 ebro_dwb,multicycles,3
 ebro_dwb,period_ns,0.889
