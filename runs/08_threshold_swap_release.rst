@@ -159,7 +159,10 @@ checks above are in the make's own output, which ``tee`` also printed.
 
 After the make, ``runs/signoff.csv`` was renewed with ``--record --only slack`` on run
 08's build (hold had moved from -0.4 to +6.0 ps), and ``signoff run --release`` ran on the
-same build.
+same build at ``1c4f95c``::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS ebro_dwb: 30 passed; not applicable: frozen, antenna, levels, faults
 
 What was not done or not checked
 --------------------------------

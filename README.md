@@ -10,61 +10,62 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows the routed design of run 07. The four tile-cache banks stand on the south
+The picture shows the routed design of run 08. The four tile-cache banks stand on the south
 edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
 staging buffers in the north-east corner.
 
 ## Status
 
-**Not signed off.** Release 1.0 is not marked. RTL freeze is declared at commit `13ac16b`,
-and the outline is fixed from its synthesized area (core 244.512 x 152.820 um, die 246.672 x
-154.980 um). From there an RTL change needs a reason from a report, a review finding or a
-failing test, given in its commit.
+**Signed off. Release 1.0** is the design at commit `1c4f95c` and its run 08. Run 08 is
+`make signoff` from a clean checkout at that commit, with an empty build folder, on 8 threads. It built every stage from synthesis to
+GDS and the hand-off views, and its whole `signoff run` in both modes at SS, TT and FF
+gave `SIGNOFF PASS` with 30 checks passed. Every one of the project's own checks passed
+on its final database. The make still exited with an error from its last step, which read
+the sign-off log from a folder that did not yet exist when `tee` opened it. The Makefile
+now makes that folder first, and no clean run has been made with the fix.
+`signoff run signoff/ebro_dwb.toml --release` on run 08's build gave `SIGNOFF PASS`
+with 30 checks passed (`runs/08_threshold_swap_release.rst`). The figures below are run 08's.
 
-Run 07 took the frozen RTL from a clean checkout through `make signoff` to GDS, the
-hand-off views and one whole `signoff run` in both modes at SS, TT and FF. It was started
-at commit `ae13d75` and picked up again at `3bff46f` from the ECO, the first stage whose
-inputs had changed (`runs/07_repair_before_routing.rst`). Sign-off passes every class but
-one: hold misses by 0.4 ps at FF on one of 23,629 endpoints. That item stands in
-`signoff/pending` with its cause. The run's verdict was `SIGNOFF FAIL` with 24 checks passed,
-because the rows of electrical, routing and DRC, which now pass, were still pending, and the
-recorded figures had moved. The rows were then removed and `runs/signoff.csv` was written
-by a run with `--record`. After that, `signoff run signoff/ebro_dwb.toml --release` on run
-07's build gave `SIGNOFF FAIL` with 29 checks passed and slack as the only failure (the
-release bars allow nothing open). The figures below come from run 07 unless a row names
-another run.
+RTL freeze is declared at commit `13ac16b`, and the outline is fixed from its synthesized
+area (core 244.512 x 152.820 um, die 246.672 x 154.980 um). From there an RTL change needs
+a reason from a report, a review finding or a failing test, given in its commit.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 889 ps with OCV | slack >= 0 | +2.9 ps (tile-cache bank 1 read data into P5) | 07, sign-off slack | met |
-| Hold at SS, TT, FF | slack >= 0 | +15.2, +4.5, -0.4 ps (1 endpoint at FF, in the mesh fetch's beat buffer) | 07, sign-off slack | open |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 07, sign-off | open (hold) |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 07, bench | met |
-| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 07, own check | met |
-| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 83,950 placed | 07 | planned size corrected in the specification |
-| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 07, sign-off goals | met, fixed at RTL freeze |
-| Starting utilization | 54% | 54.9% at placement, 56.9% after routing | 07 | met |
-| Pins | all on the south edge, in the neighbours' order | all 475 | 07, floorplan check in CI | met |
-| Macros | upright only, 2 um halos | all eight upright | 07, sign-off macros | met |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | 07, sign-off routing | met |
-| SLVT share | <= 25% of cells | 1.1% | 07, own check | met |
-| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 07, own scan shift check | met |
-| Static IR drop | <= 3% per rail | 0.84% (5.9 mV) | 07, sign-off | met |
-| LVS | clean | passes | 07, sign-off | met |
-| DRC and routing | clean | clean | 07, sign-off | met |
-| Port register skew | within 5% or 30 ps of the mean | 34.1 ps, within 44.5 ps | 07, sign-off clocks | met |
-| Clock-pin slew at TT | <= 60 ps | 57.2 ps | 07, sign-off clocks | met |
-| Slew and capacitance | Liberty's limits | 0 pins over, worst 316 ps of 320 at SS | 07, sign-off electrical | met |
-| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 07, own check | met |
-| Register fanout | <= 24 sinks per datapath register | worst 24 | 07, own check | met |
-| Netlist against RTL | equal | equiv and rtl pass | 07, sign-off | met |
+| Setup at SS, 889 ps with OCV | slack >= 0 | +2.9 ps (tile-cache bank 1 read data into P5) | 08, sign-off slack | met |
+| Hold at SS, TT, FF | slack >= 0 | +16.0, +13.5, +6.0 ps | 08, sign-off slack | met |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 08, sign-off slack | met |
+| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 08, bench | met |
+| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 08, own check | met |
+| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 83,950 placed | 08 | planned size corrected in the specification |
+| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 08, sign-off goals | met, fixed at RTL freeze |
+| Starting utilization | 54% | 54.9% at placement, 56.9% after routing | 08 | met |
+| Pins | all on the south edge, in the neighbours' order | all 475 | 08, floorplan check in CI | met |
+| Macros | upright only, 2 um halos | all eight upright | 08, sign-off macros | met |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | 08, sign-off routing | met |
+| SLVT share | <= 25% of cells | 1.1% | 08, own check | met |
+| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 08, own scan shift check | met |
+| Static IR drop | <= 3% per rail | 0.84% (5.9 mV) | 08, sign-off | met |
+| LVS | clean | passes | 08, sign-off | met |
+| DRC and routing | clean | clean | 08, sign-off | met |
+| Port register skew | within 5% or 30 ps of the mean | 33.9 ps, within 44.5 ps | 08, sign-off clocks | met |
+| Clock-pin slew at TT | <= 60 ps | 57.2 ps | 08, sign-off clocks | met |
+| Slew and capacitance | Liberty's limits | 0 pins over, worst 316 ps of 320 at SS | 08, sign-off electrical | met |
+| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 08, own check | met |
+| Register fanout | <= 24 sinks per datapath register | worst 24 | 08, own check | met |
+| Netlist against RTL | equal | equiv and rtl pass | 08, sign-off | met |
 
 The testbench passes all eleven runs on the RTL and on the final netlist (gatesim), coverage
 is 99.7% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
 caught). Three mutants survive with no effect that a port can show; `doc/design_review.rst`
 gives the reason for each. Power on the workload is 46.3 mW, of which the macros' Liberty
 and the specification's estimates give 24.6 mW, so power and IR drop are estimates. All
-these are run 07's. Short excerpts of its reports are in `runs/07_report_excerpts.txt`.
+these are run 08's. Short excerpts of its reports are in `runs/08_report_excerpts.txt`.
+
+Two findings stay open without failing a check. The tree stage's estimate misses the
+routed trunk of the gated half of the clock tree by about 17 ps, which delay cells repair
+before detailed routing (`runs/08_threshold_swap_release.rst`). Run 06's single M3 corner
+spacing was never explained, and no later run has one (`runs/07_repair_before_routing.rst`).
 
 ## Hand-off views
 
@@ -72,9 +73,9 @@ these are run 07's. Short excerpts of its reports are in `runs/07_report_excerpt
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east. `make signoff` builds them before its sign-off run. The LEF, both
-Liberty models and the pin order file of run 07 are committed in `handoff/`, and sign-off
-holds each equal to the rebuilt one. The Liberty models rest on the SRAMs' typical-only
-views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
+Liberty models and the pin order file are committed in `handoff/`, byte-equal to run
+08's, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
+SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
 
@@ -96,7 +97,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | One stage each, from the previous stage's database in `build/ebro_dwb/` |
-| `make eco` | The timing ECO on the routed database: clock leaf sizing, design, setup and hold repair on extracted parasitics, then detailed routing of the whole design again from its guides. `final` reads its database |
+| `make eco` | The timing ECO on the routed database: clock leaf sizing, design, setup and hold repair on extracted parasitics, then detailed routing of the whole design again from its guides |
+| `make eco-vt` | Hold misses under 6 ps that the ECO's reroute leaves, closed by LVT/SLVT swaps that move no wire. `final` reads its database |
 | `make views` | The hand-off views of the final database in `build/ebro_dwb/views/`, and the check that their port lists agree (`make views-bad-case` shows it failing on damaged views) |
 | `make signoff` | Every stage from a clean build folder to GDS and the views, the whole `signoff run`, then the project's own checks |
 | `make checks`, `make checks-bad` | The project's own checks, and each check on a bad input that it must fail |
@@ -113,7 +115,7 @@ Other targets:
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | The Tcl flow library (`lib/`) and the block's setup, floorplan, clock and ECO files |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, the locked limits, and the pending list |
+| `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), written by `make views` |
