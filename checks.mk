@@ -14,14 +14,15 @@ CHECK_CASES    := tests/cases/checks
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
-        scan-chains-traced check-trace-bad \
+        check-spares scan-chains-traced check-trace-bad \
         checks-bad check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
-        check-scan-shift-bad
+        check-scan-shift-bad check-spares-bad
 
 # Every check runs even when an earlier one fails, and the target fails if any did
 checks:
 	@failed=""; \
-	for check in check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift; do \
+	for check in check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
+	        check-spares; do \
 	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
@@ -46,6 +47,9 @@ check-slvt: $(CHECKS_DB)
 check-scan-shift: $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 	python3 scripts/scan_shift_sim.py $(CHECKS_NETLIST) $(CHECKS_CHAINS) --build $(CHECKS_BUILD)/scan_shift
 
+check-spares: $(CHECKS_DB)
+	python3 scripts/check_spares.py $(CHECKS_DB)
+
 # Bad inputs. Each must make its check fail, and the output must name the fault that the
 # input carries, so that a design that fails already cannot stand in for the demonstration.
 define expect_failure
@@ -64,7 +68,7 @@ endef
 checks-bad:
 	@failed=""; \
 	for check in check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
-	        check-scan-shift-bad check-trace-bad; do \
+	        check-scan-shift-bad check-trace-bad check-spares-bad; do \
 	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input demonstrations failed:$$failed"; exit 1; fi; \
@@ -107,6 +111,15 @@ scan_unbalanced = python3 scripts/scan_shift_sim.py $(CHECK_CASES)/scan_unbalanc
 check-scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 	$(call expect_failure,$(scan_shift_cut),scan_shift_cut,^CHAIN 3 .* mismatches [1-9])
 	$(call expect_failure,$(scan_unbalanced),scan_unbalanced,differ by more than one)
+
+# A hole in the spare grid around the cluster nearest the core's centre, and another cluster's
+# flop of the wrong cell. The check must name both faults.
+spares_damaged = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_damaged.odb
+
+check-spares-bad: $(CHECKS_DB)
+	python3 $(CHECK_CASES)/spares_damage.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_damaged.odb
+	$(call expect_failure,$(spares_damaged),spares_damaged,^too far: register .* um from the nearest full cluster)
+	$(call expect_failure,$(spares_damaged),spares_damaged_flop,^wrong cell: .*flop)
 
 # The chain description traced from a netlist, for a database whose flow description is
 # gone or in doubt. A chain cut after its first flop must stop the trace.
