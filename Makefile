@@ -29,7 +29,8 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 synth_inputs     := $(RTL_FILES) flow/lib/synth.tcl flow/lib/asap7.tcl flow/$(DESIGN)/setup.tcl
 floorplan_inputs := $(BUILD_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl \
                     flow/$(DESIGN)/floorplan.tcl $(SETUP) $(SDC_FILES)
-place_inputs     := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl $(SETUP) $(SDC_FILES)
+place_inputs     := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+                    flow/$(DESIGN)/spares.json $(SETUP) $(SDC_FILES)
 cts_inputs       := $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(SDC_FILES)
 route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FILES)
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
@@ -133,7 +134,7 @@ clean-flow:
 # extracted parasitics
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-run ci ci-model ci-function ci-rtl-checks
+.PHONY: signoff signoff-run ci ci-model ci-function ci-rtl-checks decap-report clock-compare
 
 # The sign-off command makes its output folder only once it runs, after tee has opened the log
 signoff: $(BUILD_DIR)/6_final.odb views
@@ -141,8 +142,27 @@ signoff: $(BUILD_DIR)/6_final.odb views
 	-signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	-$(MAKE) checks CHECKS_DB=$(BUILD_DIR)/6_final.odb CHECKS_NETLIST=$(BUILD_DIR)/6_final.v \
 	    CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef 2>&1 | tee build/checks.log
+	-python3 scripts/decap_report.py $(BUILD_DIR)/6_final.odb 2>&1 | tee build/decap_report.log
 	@grep -q "^checks passed" build/checks.log || { echo "own checks failed: see build/checks.log"; exit 1; }
+	@grep -q "^decoupling capacitance" build/decap_report.log || { echo "no decap report: see build/decap_report.log"; exit 1; }
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "not signed off: see $(SIGNOFF_OUT).log"; exit 1; }
+
+# Decap and filler in the final database, with the capacitance and leakage from the
+# ngspice table
+decap-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/decap_report.py $(BUILD_DIR)/6_final.odb
+
+# Routed minus estimated clock arrival at the registers: the tree stage's estimate against
+# the routed database with the parasitics that the ECO stage extracted
+CLOCK_COMPARE := $(BUILD_DIR)/clock_compare
+
+clock-compare: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_eco.odb
+	@mkdir -p $(CLOCK_COMPARE)
+	CLOCK_DB=$(BUILD_DIR)/4_cts.odb CLOCK_TABLE=$(CLOCK_COMPARE)/estimated.csv \
+	    $(OPENROAD) flow/lib/clock_compare.tcl > $(CLOCK_COMPARE)/estimated.log 2>&1
+	CLOCK_DB=$(BUILD_DIR)/5_route.odb CLOCK_SPEF=$(BUILD_DIR)/5_route.spef CLOCK_TABLE=$(CLOCK_COMPARE)/routed.csv \
+	    $(OPENROAD) flow/lib/clock_compare.tcl > $(CLOCK_COMPARE)/routed.log 2>&1
+	python3 scripts/clock_compare.py $(CLOCK_COMPARE)/estimated.csv $(CLOCK_COMPARE)/routed.csv
 
 # Continuous integration: the model's own tests, the RTL's functional sign-off checks, the
 # RTL-level own checks, and the flow through placement with its checks and the early run.
