@@ -878,6 +878,80 @@ The IR analysis adds the macro estimates of the IR target (2.0 mW for each 256x1
 1.2 mW for each 256x64 macro, 14.4 mW in all) to the macros' Liberty power (about
 3.03 mW each with an ungated clock, plus 0.13 mW leakage), so the analysis is pessimistic.
 
+Spare cells
+-----------
+
+The base layers carry spare cells so that a logic fix found after tape-out of the base
+layers can be made in metal only. The set is sized at about 1% of the standard cells and
+grouped in clusters, so that a fix finds every kind of gate it may need in one place.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - Buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 2
+   * - NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - AOI
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - OAI
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - XOR
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - Flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - Tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+   * - Tie high
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+
+The clusters stand on a 22 um grid over the core, starting half a pitch from its
+lower-left corner. A grid point that falls on a macro or its halo moves sideways to the
+nearer free edge, 3 um clear of the halo, and a point within a third of a pitch of another
+is dropped. After global placement one more cluster goes at every register that is still
+more than a pitch from a cluster. On the grid alone the farthest a point can be from a
+cluster is one pitch (half a pitch in x plus half in y), so every register has a full
+cluster within 25 um once legalization has moved the cells. The plan is kept in
+``flow/ebro_dwb/spares.json``, which the flow and the spare check both read.
+
+Spare instances are named ``spare_cCCrRR_KIND_N`` after their cluster's grid column and
+row (row 99 for the added clusters). The two tie-low cells of a cluster hold every input
+of its gates and of its flop's D, SI and SE, and all other outputs are left open, so a
+fix only needs to cut a tie connection and route the new nets. The gates and ties are
+``dont_touch``. The flop is not, because the tree builder has to connect its clock pin.
+It is a sink of the clock tree from the start, on the nearest leaf, so a fix that uses it
+does not have to route or balance a new clock branch. It is not on a scan chain. A fix
+that uses it can stitch it into the nearest chain in the same metal change, with ``SE``
+taken from the scan-enable buffer of its neighbours.
+
+Decoupling capacitance
+----------------------
+
+Row gaps are filled with the kit's decap cells (``DECAPx10`` down to ``DECAPx1``, in the
+flavour of their neighbours) wherever one fits, and with plain filler elsewhere. The fill
+goes in after the timing ECO, once the routing is final, and the decap cells keep their
+first-metal shapes inside their outline, where no signal wire runs. The kit has no
+Liberty view of the decap cells, so their capacitance and leakage come from the kit's
+transistor netlists in ngspice, in ``flow/ebro_dwb/decap_cells.csv``.
+
 
 Timing budgets
 ==============
