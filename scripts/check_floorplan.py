@@ -3,6 +3,7 @@
 Run as: openroad -no_init -exit -python scripts/check_floorplan.py PLACED.odb [FLOORPLAN.odb]
 """
 
+import json
 import re
 import sys
 from pathlib import Path
@@ -21,6 +22,7 @@ PIN_LAYERS = {"M3", "M5", "M7"}
 SIGNAL_LAYERS = [f"M{i}" for i in range(1, 8)]
 SUPPLY_PIN_LAYER = "M7"
 CHAINS = 8
+SPARE_PLAN = Path(__file__).resolve().parent.parent / "flow" / "ebro_dwb" / "spares.json"
 PIN_GROUPS = [
     ("read address", r"m_axi_ar"),
     ("read data", r"m_axi_r"),
@@ -194,7 +196,10 @@ def follow(net, seen):
 
 
 def check_chains(block):
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+    # Spare flops stay off the chains until a metal change uses them
+    spare_prefix = json.loads(SPARE_PLAN.read_text())["prefix"]
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(spare_prefix)}
     chained = set()
     lengths = []
     for chain in range(CHAINS):
