@@ -102,6 +102,11 @@ Two effects add up to the 23 ps between the halves.
   6.8 fF estimated, the slew at ``clkbuf_0_clk`` rises from 19.7 to 26.5 ps, and the net and
   the two cells around it add 16.9 ps to every register below it.
 
+The coordinates and lengths in the item above are a factor of four too small, since the probe
+converted database units wrongly. The pins are 39.6 um apart on the row at y = 68 um, in
+the bank field, and the routed net is 95.4 um long, round the north end of bank 1 at
+y = 94.9 um. The capacitances stand. The run 09 record gives the routed wire and the cause.
+
 The trunk's detour is the cause that run 07 did not find. We did not establish why the
 router leaves the row. The net has the tree's double-spacing rule and lies among the
 south edge's pin escapes, which is the likely reason, but this was not checked. The fixes
