@@ -9,8 +9,9 @@ of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal p
 the south edge, and the block uses M1 to M7.
 
 The clock figures below come from the views that ``make views`` built from the final
-database of run 08 (commit ``1c4f95c``), the signed-off release 1.0, which are the ones
-committed in ``handoff/``. Figures that name run 06 were measured on its routed database
+database of run 09, release 1.1, which are the ones committed in ``handoff/``. Release 1.1
+has the same function, pins and LEF abstract as release 1.0 (run 08, commit ``1c4f95c``),
+and adds spare cells and decap fill. Figures that name run 06 were measured on its routed database
 (commit ``e305e30``), and the pins and chains are unchanged since then. Hold inside the
 block closes with at least 6 ps at FF, which is kept for flat timing at the top, where a
 block's own hold paths can read a few ps worse than in the block alone.
@@ -150,7 +151,8 @@ at x = 2.808 um and the first ``VDD`` strap at x = 3.852 um. The top grid lands 
 from east-west M8 straps with V7 vias at every crossing. M8 and M9 over the block belong to
 the top grid. The specification's SRAM estimates are 2.0 mW for each of the six 256x128
 macros and 1.2 mW for each of the two 256x64 macros, 14.4 mW in all. The block drew
-46.3 mW on the workload run of run 08, of which the macros take 24.6 mW.
+46.2 mW on the workload run of run 09, of which the macros take 24.6 mW and the clock
+tree 4.6 mW.
 
 IR-drop share
 -------------
@@ -169,7 +171,7 @@ contains its clock tree from the pin. The port budgets count from the mean clock
 the block's registers, so the top's tree must deliver the edge to ``clk`` early by the mean
 insertion delay, which brings it to the block's registers together with the top's own.
 
-.. list-table:: Clock insertion delay from an ideal edge at ``clk``, run 08
+.. list-table:: Clock insertion delay from an ideal edge at ``clk``, run 09
    :header-rows: 1
    :widths: 34 30 36
 
@@ -177,11 +179,14 @@ insertion delay, which brings it to the block's registers together with the top'
      - Mean at the registers (ps)
      - Clock tree path in the model, min to max (ps)
    * - SS (0.63 V, 100 C)
-     - 406.7
-     - 319.9 to 456.7
+     - 401.7 (run 08: 406.7)
+     - 296.2 to 451.1
    * - FF (0.77 V, 0 C)
-     - 250.8
-     - 192.6 to 288.7
+     - 247.3 (run 08: 250.8)
+     - 182.2 to 287.1
+
+The ``clk`` pin presents 14.4 fF at SS (8.7 fF in release 1.0), because the port's wire
+now runs about 90 um north to the tree's first buffer above the bank field.
 
 The mean is printed in the log of each model's session, and the minimum and maximum are
 the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising edge. With
@@ -274,6 +279,81 @@ reset are outside the chains.
      - not inverted
 
 The flops of each chain, in shift order, are listed in ``$(BUILD_DIR)/scan_chains.txt``.
+
+
+Spare cells
+===========
+
+The block carries 76 clusters of spare cells for metal-only changes, one on each point of
+a 22 um grid that is clear of the macros, with points next to a macro moved beside it. A
+cluster holds two ``INVx2``, two ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one
+``AOI22x1``, one ``OAI22x1``, one ``XOR2x2``, one ``SDFHx1``, two ``TIELOx1`` and one
+``TIEHIx1`` (all LVT). Every register of the block has a full cluster within 22.0 um
+(Manhattan distance between cell centres, run 09).
+
+Instances are named ``spare_cCCrRR_KIND_N``. The tie-low cells hold every spare input, so a
+change cuts the input from its tie net (``spare_cCCrRR_tieN_net``) and routes the new net
+to it, and connects the spare's output, which is left open. The gates and ties are
+``dont_touch`` in the database. The flop's clock pin is already on the nearest leaf of the
+clock tree, so using it needs no new clock route. It is on no scan chain. A change that
+uses it can hook it into the nearest chain (``SI`` from the neighbour's ``QN``, ``SE`` from
+the scan-enable buffer of that neighbour) in the same metal change.
+
+``python3 scripts/check_spares.py DATABASE.odb --table FILE`` lists the clusters with
+their centres. The table below was written by it from the final database of run 09.
+
+.. include:: spare_clusters.rst
+
+
+Decoupling capacitance
+======================
+
+Row gaps are filled with ``DECAPx10`` to ``DECAPx1`` where they fit and with filler
+elsewhere. The kit ships no Liberty view of the decap cells, so the sign-off power check
+counts neither their capacitance nor their leakage. Both come from the kit's transistor
+netlists in ngspice at TT (0.7 V, 25 C), the power check's corner, in
+``flow/ebro_dwb/decap_cells.csv``, which ``scripts/decap_table.py`` writes.
+
+.. list-table:: Decap and filler in the final database of run 09 (``make decap-report``)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cells, LVT and SLVT
+     - Count
+     - Capacitance (pF)
+     - Leakage at TT (uW)
+   * - ``DECAPx10``
+     - 24,903
+     - 135.0
+     - 0.561
+   * - ``DECAPx6``
+     - 9,469
+     - 31.1
+     - 0.128
+   * - ``DECAPx4``
+     - 7,359
+     - 16.3
+     - 0.066
+   * - ``DECAPx2``
+     - 11,215
+     - 12.9
+     - 0.051
+   * - ``DECAPx1``
+     - 9,352
+     - 5.3
+     - 0.021
+   * - All decap cells
+     - 62,298
+     - 200.6
+     - 0.827
+   * - ``FILLER`` and ``FILLERxp5``
+     - 46,151
+     - 
+     - 
+
+The leakage is gate tunnelling in the decap transistors. The same ngspice set-up reads
+0.56 to 0.80 of the TT Liberty's leakage on reference inverters and buffers, so the decap
+leakage is good to about a factor of two. It is small either way.
 
 
 Memory port

@@ -91,3 +91,82 @@ Global routing still takes some leaf nets of both trees three to five times thei
 length (for example ``clknet_4_14__leaf_u_pixel_pipe.clk_p6``, 15.1 um estimated and
 78.7 um of guide), as it did in run 08r. These nets are short and their loads few, so they
 move single registers, which is part of the spread. We did not look for their cause.
+
+Run 09
+------
+
+Run 09 is ``make signoff NUM_CORES=8`` in a fresh clone at ``3503f3c`` with an empty build
+folder. Placement inserted 76 spare clusters (1,140 cells), and the tree stage lifted 16
+buffers. The ECO before the final reroute found setup at +5.2 ps and three hold endpoints
+under zero (worst -28.8 ps, a scan input), added 344 cells and routed 504 nets again, with
+no router violation left. The threshold swap found no hold endpoint under 6 ps and swapped
+nothing. The fill placed 62,298 decap cells and 46,151 fillers.
+
+The whole sign-off run passed 29 checks and failed ``rebuilt``, since the Liberty models
+in ``handoff/`` at that commit were release 1.0's (the LEF abstract and pin order came out
+byte-equal). Every own check passed except the scan shift check, which counted the spare
+flops as scan flops outside the chains. Both the floorplan check (found by CI) and the
+scan shift check now leave spare flops out. The scan shift check, run again on run 09's
+final netlist, passes.
+
+.. list-table:: Release 1.0 (run 08) against run 09, sign-off figures
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 08
+     - Run 09
+   * - Setup slack at SS
+     - +2.9 ps
+     - +6.6 ps
+   * - Hold slack at SS, TT, FF
+     - +16.0, +13.5, +6.0 ps
+     - +16.6, +13.7, +6.4 ps
+   * - Placed cells
+     - 83,950
+     - 84,238 (1,140 spares)
+   * - Cell area
+     - 11,249 um2
+     - 11,292 um2
+   * - Utilization
+     - 56.9%
+     - 57.0%
+   * - Power on the workload, TT
+     - 46.3 mW
+     - 46.2 mW
+   * - Clock power
+     - not recorded
+     - 4.59 mW
+   * - Mean clock arrival at the registers, SS
+     - 427.0 ps
+     - 424.2 ps
+   * - Clock skew (sign-off's figure), SS
+     - not recorded
+     - 114.6 ps
+   * - Port register skew, SS
+     - 33.9 ps
+     - 32.0 ps
+   * - Clock-pin slew, TT
+     - 57.2 ps
+     - 48.1 ps
+   * - Static IR drop
+     - 0.84%
+     - 0.78%
+   * - Wire length
+     - 460,882 um
+     - 456,597 um
+   * - Decap capacitance, leakage at TT
+     - none
+     - 200.6 pF, 0.83 uW
+
+The ``clk`` pin's capacitance in the Liberty models rose from 8.7 to 14.4 fF at SS,
+because the clock port's buffer now stands above the bank field and the port's wire runs
+about 90 um up to it. No slack ended below release 1.0's.
+
+Delay cells still stand on every bank's clock branch in run 09, one or two each (one to
+three in run 08r, where bank 1 had ``clkdelay17246`` and ``clkdelay17253``). They are the
+balancing that brings each bank's tap up to its lead, since the taps land early.
+
+What was not done: the bank clock leads were not set again from run 09's routed P4 and P5
+slacks, the growth of the free half's spread was not traced, and no second clean
+``make signoff`` was run at the commit that holds run 09's views.

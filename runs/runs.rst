@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c and 08, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08 and 09, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 08, written by ``signoff run signoff/ebro_dwb.toml --record``
@@ -132,3 +132,19 @@ on that database, for its record check.
      - 0
      - 0
      - 11,249
+   * - 08r
+     - Release 1.0 rebuilt to detailed routing, for the clock comparison
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - 09
+     - Spares, decap, lifted trunk: ``make signoff`` from a clean checkout, all checks pass but ``rebuilt``
+     - +6.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 11,292

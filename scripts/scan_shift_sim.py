@@ -9,6 +9,7 @@ make that chain fail.
 """
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -18,6 +19,7 @@ from pathlib import Path
 CHAINS = 8
 BENCH = "tests/unit/scan_shift_tb.sv"
 SCAN_CELL = re.compile(r"^SDF")
+SPARE_PLAN = Path(__file__).resolve().parent.parent / "flow" / "ebro_dwb" / "spares.json"
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\))?")
 LIBERTY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
                   ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]
@@ -67,7 +69,10 @@ def check_description(chains, cells):
                 problems.append(f"{flop} of chain {chain} is not in the netlist")
             elif not SCAN_CELL.match(cells[flop]):
                 problems.append(f"{flop} of chain {chain} is a {cells[flop]}, not a scan flop")
-    scan_flops = {name for name, cell in cells.items() if SCAN_CELL.match(cell)}
+    # Spare flops stay off the chains until a metal change uses them
+    spare_prefix = json.loads(SPARE_PLAN.read_text())["prefix"]
+    scan_flops = {name for name, cell in cells.items()
+                  if SCAN_CELL.match(cell) and not name.lstrip("\\").startswith(spare_prefix)}
     unchained = scan_flops - set(seen)
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, for example {sorted(unchained)[0]}")

@@ -10,21 +10,34 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows the routed design of run 08. The four tile-cache banks stand on the south
+The picture shows the routed design of run 09. The four tile-cache banks stand on the south
 edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
 staging buffers in the north-east corner.
 
 ## Status
 
-**Signed off. Release 1.0** is the design at commit `1c4f95c` and its run 08. Run 08 is
-`make signoff` from a clean checkout at that commit, with an empty build folder, on 8 threads. It built every stage from synthesis to
-GDS and the hand-off views, and its whole `signoff run` in both modes at SS, TT and FF
-gave `SIGNOFF PASS` with 30 checks passed. Every one of the project's own checks passed
-on its final database. The make still exited with an error from its last step, which read
-the sign-off log from a folder that did not yet exist when `tee` opened it. The Makefile
-now makes that folder first, and no clean run has been made with the fix.
-`signoff run signoff/ebro_dwb.toml --release` on run 08's build gave `SIGNOFF PASS`
-with 30 checks passed (`runs/08_threshold_swap_release.rst`). The figures below are run 08's.
+**Release 1.1 (base layers with spare cells and decap) is built and passes every sign-off
+check except the comparison with the views committed before it. It is not yet signed off.**
+Release 1.1 has the function, pins and LEF abstract of release 1.0. It adds 76 clusters of
+spare cells (1,140 cells, 1.35% of the standard cells) for metal-only changes, decap cells
+(200.6 pF) in the row gaps, and moves the top of the clock tree out of the bank field
+(`runs/09_spares_decap_trunk.rst`).
+
+Run 09 is `make signoff` from a clean checkout at commit `3503f3c`, with an empty build
+folder, on 8 threads, started 1 h 54 min into a session (3 h 20 min). Its whole
+`signoff run` in both modes at SS, TT and FF passed 29 checks and failed one, `rebuilt`,
+because that commit still held release 1.0's Liberty models in `handoff/`. The views of
+run 09 are committed in `74333b9`, which changes no input of any flow stage.
+The project's own checks on run 09's final database all passed except the scan shift check,
+which counted the 76 spare flops as scan flops missing from the chains. The check now leaves
+spare flops out (as the floorplan check does), and run again on run 09's final netlist it
+passes: eight chains of 1,410 to 1,411 flops, 1,026 bits checked, all as predicted.
+Two whole `signoff run`s on run 09's build at `74333b9`, one with `--record` and one with
+`--release`, were started and had not finished when this was written. Until one of them
+ends in `SIGNOFF PASS`, release 1.1 is not signed off.
+
+**Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
+builds from that commit with `make signoff`.
 
 RTL freeze is declared at commit `13ac16b`, and the outline is fixed from its synthesized
 area (core 244.512 x 152.820 um, die 246.672 x 154.980 um). From there an RTL change needs
@@ -32,40 +45,48 @@ a reason from a report, a review finding or a failing test, given in its commit.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 889 ps with OCV | slack >= 0 | +2.9 ps (tile-cache bank 1 read data into P5) | 08, sign-off slack | met |
-| Hold at SS, TT, FF | slack >= 0 | +16.0, +13.5, +6.0 ps | 08, sign-off slack | met |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 08, sign-off slack | met |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 08, bench | met |
-| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 08, own check | met |
-| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 83,950 placed | 08 | planned size corrected in the specification |
-| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 08, sign-off goals | met, fixed at RTL freeze |
-| Starting utilization | 54% | 54.9% at placement, 56.9% after routing | 08 | met |
-| Pins | all on the south edge, in the neighbours' order | all 475 | 08, floorplan check in CI | met |
-| Macros | upright only, 2 um halos | all eight upright | 08, sign-off macros | met |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | 08, sign-off routing | met |
-| SLVT share | <= 25% of cells | 1.1% | 08, own check | met |
-| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 08, own scan shift check | met |
-| Static IR drop | <= 3% per rail | 0.84% (5.9 mV) | 08, sign-off | met |
-| LVS | clean | passes | 08, sign-off | met |
-| DRC and routing | clean | clean | 08, sign-off | met |
-| Port register skew | within 5% or 30 ps of the mean | 33.9 ps, within 44.5 ps | 08, sign-off clocks | met |
-| Clock-pin slew at TT | <= 60 ps | 57.2 ps | 08, sign-off clocks | met |
-| Slew and capacitance | Liberty's limits | 0 pins over, worst 316 ps of 320 at SS | 08, sign-off electrical | met |
-| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 08, own check | met |
-| Register fanout | <= 24 sinks per datapath register | worst 24 | 08, own check | met |
-| Netlist against RTL | equal | equiv and rtl pass | 08, sign-off | met |
+| Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 09, sign-off slack | met |
+| Hold at SS, TT, FF | slack >= 0 | +16.6, +13.7, +6.4 ps | 09, sign-off slack | met |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 09, sign-off slack | met |
+| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 09, bench | met |
+| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 09, own check | met |
+| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 84,238 placed with 1,140 spares | 09 | planned size corrected in the specification |
+| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 09, sign-off goals | met, fixed at RTL freeze |
+| Starting utilization | 54% | 55.2% at placement, 57.0% after routing (decap and filler not counted) | 09 | met |
+| Pins | all on the south edge, in the neighbours' order | all 475 | 09, floorplan check in CI | met |
+| Macros | upright only, 2 um halos | all eight upright | 09, sign-off macros | met |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | 09, sign-off routing | met |
+| SLVT share | <= 25% of cells | 1.0% (858 of 84,238) | 09, own check | met |
+| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 09, own scan shift check | met |
+| Static IR drop | <= 3% per rail | 0.78% (5.5 mV) | 09, sign-off | met |
+| LVS | clean | passes | 09, sign-off | met |
+| DRC and routing | clean | clean | 09, sign-off | met |
+| Port register skew | within 5% or 30 ps of the mean | 32.0 ps, within 44.5 ps | 09, sign-off clocks | met |
+| Clock-pin slew at TT | <= 60 ps | 48.1 ps | 09, sign-off clocks | met |
+| Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 09, sign-off electrical | met |
+| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 09, own check | met |
+| Register fanout | <= 24 sinks per datapath register | worst 24 | 09, own check | met |
+| Netlist against RTL | equal | equiv and rtl pass | 09, sign-off | met |
+| Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um | 09, own check | met |
 
 The testbench passes all eleven runs on the RTL and on the final netlist (gatesim), coverage
 is 99.7% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
 caught). Three mutants survive with no effect that a port can show; `doc/design_review.rst`
-gives the reason for each. Power on the workload is 46.3 mW, of which the macros' Liberty
-and the specification's estimates give 24.6 mW, so power and IR drop are estimates. All
-these are run 08's. Short excerpts of its reports are in `runs/08_report_excerpts.txt`.
+gives the reason for each. Power on the workload is 46.2 mW (clock 4.6 mW), of which the
+macros' Liberty and the specification's estimates give 24.6 mW, so power and IR drop are
+estimates. The decap cells add 200.6 pF between the rails and about 0.8 uW of leakage at
+TT, which the power check does not see, since the kit has no Liberty for them. All these are
+run 09's. Short excerpts of its reports are in `runs/09_report_excerpts.txt`.
 
-Two findings stay open without failing a check. The tree stage's estimate misses the
-routed trunk of the gated half of the clock tree by about 17 ps, which delay cells repair
-before detailed routing (`runs/08_threshold_swap_release.rst`). Run 06's single M3 corner
-spacing was never explained, and no later run has one (`runs/07_repair_before_routing.rst`).
+Open findings that fail no check:
+
+- The tree stage's estimate now meets the routed clock within 5 ps on both halves of the
+  tree (run 09: free half -5.0 ps, gated half +1.5 ps, against -25.5 and -2.3 in release
+  1.0), but the free half's spread grew from 4.6 to 8.8 ps, and some leaf nets still route
+  at three to five times their estimated length. Neither was traced.
+- The bank clock leads were not set again from run 09's routed P4 and P5 slacks.
+- Run 06's single M3 corner spacing was never explained, and no later run has one
+  (`runs/07_repair_before_routing.rst`).
 
 ## Hand-off views
 
@@ -74,7 +95,7 @@ spacing was never explained, and no later run has one (`runs/07_repair_before_ro
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east. `make signoff` builds them before its sign-off run. The LEF, both
 Liberty models and the pin order file are committed in `handoff/`, byte-equal to run
-08's, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
+09's, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
@@ -101,7 +122,10 @@ Other targets:
 | `make eco-vt` | Hold misses under 6 ps that the ECO's reroute leaves, closed by LVT/SLVT swaps that move no wire. `final` reads its database |
 | `make views` | The hand-off views of the final database in `build/ebro_dwb/views/`, and the check that their port lists agree (`make views-bad-case` shows it failing on damaged views) |
 | `make signoff` | Every stage from a clean build folder to GDS and the views, the whole `signoff run`, then the project's own checks |
-| `make checks`, `make checks-bad` | The project's own checks, and each check on a bad input that it must fail |
+| `make checks`, `make checks-bad` | The project's own checks (reset, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
+| `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
+| `make decap-report` | Decap and filler cells in the final database, with the decap capacitance and leakage at TT from `flow/ebro_dwb/decap_cells.csv` |
+| `python3 scripts/decap_table.py` | Regenerates `flow/ebro_dwb/decap_cells.csv` from the kit's transistor netlists in ngspice |
 | `python3 model/make_cases.py` | Regenerates the test cases in `tests/cases/` from the reference model |
 
 ## Layout of the repository
@@ -114,7 +138,7 @@ Other targets:
 | `tests/` | Generated cases, unit testbenches, and bad inputs for the project's checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | The Tcl flow library (`lib/`) and the block's setup, floorplan, clock and ECO files |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks and report scripts |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
