@@ -167,6 +167,11 @@ Delay cells still stand on every bank's clock branch in run 09, one or two each 
 three in run 08r, where bank 1 had ``clkdelay17246`` and ``clkdelay17253``). They are the
 balancing that brings each bank's tap up to its lead, since the taps land early.
 
+At ``74333b9``, which adds run 09's views and changes no stage input, a whole sign-off run
+on run 09's build with ``--record`` gave ``SIGNOFF PASS`` (29 checks passed, record not
+applicable while it records) and rewrote ``runs/signoff.csv``. ``signoff run --release``
+on the same build gave ``SIGNOFF PASS`` with 30 checks passed.
+
 What was not done: the bank clock leads were not set again from run 09's routed P4 and P5
 slacks, the growth of the free half's spread was not traced, and no second clean
 ``make signoff`` was run at the commit that holds run 09's views.

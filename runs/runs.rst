@@ -5,8 +5,8 @@ One row for each run that decided something. Timing is at SS for setup and FF fo
 with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08 and 09, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
-sign-off's main figures of run 08, written by ``signoff run signoff/ebro_dwb.toml --record``
-on that database, for its record check.
+sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
+on that build at ``74333b9``, for its record check.
 
 .. list-table::
    :header-rows: 1

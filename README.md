@@ -16,8 +16,9 @@ staging buffers in the north-east corner.
 
 ## Status
 
-**Release 1.1 (base layers with spare cells and decap) is built and passes every sign-off
-check except the comparison with the views committed before it. It is not yet signed off.**
+**Signed off. Release 1.1** is run 09's layout, with its views committed in `74333b9` and
+the spare-aware scan shift check of `0620c69`. The commit that carries this paragraph is
+the release, and its flow stage inputs equal those of run 09's commit.
 Release 1.1 has the function, pins and LEF abstract of release 1.0. It adds 76 clusters of
 spare cells (1,140 cells, 1.35% of the standard cells) for metal-only changes, decap cells
 (200.6 pF) in the row gaps, and moves the top of the clock tree out of the bank field
@@ -32,9 +33,11 @@ The project's own checks on run 09's final database all passed except the scan s
 which counted the 76 spare flops as scan flops missing from the chains. The check now leaves
 spare flops out (as the floorplan check does), and run again on run 09's final netlist it
 passes: eight chains of 1,410 to 1,411 flops, 1,026 bits checked, all as predicted.
-Two whole `signoff run`s on run 09's build at `74333b9`, one with `--record` and one with
-`--release`, were started and had not finished when this was written. Until one of them
-ends in `SIGNOFF PASS`, release 1.1 is not signed off.
+At `74333b9`, a whole `signoff run` on run 09's build gave `SIGNOFF PASS` with 29 checks
+passed (`--record`, which rewrote `runs/signoff.csv` from it), and `signoff run --release`
+on the same build gave `SIGNOFF PASS` with 30 checks passed. A clean `make signoff` at that
+commit has not been run. Its stage inputs equal those of `3503f3c`, so it would rebuild run
+09's databases, but that was not shown by a run.
 
 **Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
 builds from that commit with `make signoff`.
