@@ -134,7 +134,8 @@ clean-flow:
 # extracted parasitics
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-run ci ci-model ci-function ci-rtl-checks decap-report clock-compare
+.PHONY: signoff signoff-run ci ci-model ci-function ci-rtl-checks decap-report clock-compare clock-branches \
+        bank-slacks
 
 # The sign-off command makes its output folder only once it runs, after tee has opened the log
 signoff: $(BUILD_DIR)/6_final.odb views
@@ -163,6 +164,23 @@ clock-compare: $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/5_eco.odb
 	CLOCK_DB=$(BUILD_DIR)/5_route.odb CLOCK_SPEF=$(BUILD_DIR)/5_route.spef CLOCK_TABLE=$(CLOCK_COMPARE)/routed.csv \
 	    $(OPENROAD) flow/lib/clock_compare.tcl > $(CLOCK_COMPARE)/routed.log 2>&1
 	python3 scripts/clock_compare.py $(CLOCK_COMPARE)/estimated.csv $(CLOCK_COMPARE)/routed.csv
+
+# Where the routed arrivals leave the estimate: the spread within groups of registers that
+# share a tree net, and the branch nets' extracted capacitance against their Steiner length
+clock-branches: clock-compare
+	CLOCK_DB=$(BUILD_DIR)/5_route.odb CLOCK_TABLE=$(CLOCK_COMPARE)/nets.csv \
+	    $(OPENROAD) flow/lib/clock_nets.tcl > $(CLOCK_COMPARE)/nets.log 2>&1
+	python3 scripts/clock_branches.py $(CLOCK_COMPARE)/estimated.csv $(CLOCK_COMPARE)/routed.csv \
+	    $(CLOCK_COMPARE)/nets.csv $(BUILD_DIR)/5_route.spef
+
+# Each SRAM's routed setup and hold slack on its input and its output side, its clock lead
+# and the delay cells on its branch, before the ECO: the basis for the clock stage's leads
+BANK_SLACKS := $(BUILD_DIR)/bank_slacks.csv
+
+bank-slacks: $(BUILD_DIR)/5_route.odb
+	BANK_DB=$(BUILD_DIR)/5_route.odb BANK_SPEF=$(BUILD_DIR)/5_route.spef BANK_TABLE=$(BANK_SLACKS) \
+	    $(OPENROAD) flow/lib/bank_slacks.tcl > $(BUILD_DIR)/bank_slacks.log 2>&1 || { tail -n 5 $(BUILD_DIR)/bank_slacks.log; exit 1; }
+	@cat $(BANK_SLACKS)
 
 # Continuous integration: the model's own tests, the RTL's functional sign-off checks, the
 # RTL-level own checks, and the flow through placement with its checks and the early run.

@@ -1,9 +1,9 @@
 """Clock wire resistance and capacitance per um of estimated length, from an extracted tree.
 
-Run as: python3 scripts/fit_clock_rc.py LENGTHS.csv ROUTED.spef
+Run as: python3 scripts/fit_clock_rc.py NETS.csv ROUTED.spef
 
-LENGTHS.csv comes from flow/lib/clock_lengths.tcl on the routed database, so that both
-files describe the same nets. A net's extracted wire capacitance (the SPEF total) and the
+NETS.csv comes from flow/lib/clock_nets.tcl on the routed database, so that both files
+describe the same nets. A net's extracted wire capacitance (the SPEF total) and the
 sum of its resistors are divided by its Steiner length, which is the length that the tree
 stage's estimate uses. Nets routed at more than twice their Steiner length are left out of
 the fit and listed, since a detour is a routing fault rather than a property of the wire.
@@ -61,10 +61,12 @@ def read_spef(path, wanted):
 
 def main():
     if len(sys.argv) != 3:
-        fail("usage: fit_clock_rc.py LENGTHS.csv ROUTED.spef")
+        fail("usage: fit_clock_rc.py NETS.csv ROUTED.spef")
     try:
         with open(sys.argv[1]) as handle:
-            lengths = {row["net"].replace("\\", ""): float(row["length_um"]) for row in csv.DictReader(handle)}
+            rows = csv.DictReader(line for line in handle if not line.startswith("#"))
+            lengths = {row["name"].replace("\\", ""): float(row["steiner_um"]) for row in rows
+                       if row["kind"] == "net" and row["master"] != "port"}
     except (OSError, KeyError, ValueError) as error:
         fail(f"cannot read {sys.argv[1]}: {error}")
     if not lengths:
