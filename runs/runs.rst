@@ -2,11 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08 and 09, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09 and 10, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
-on that build at ``74333b9``, for its record check.
+on that build at ``74333b9``, for its record check. Run 10's sign-off passed that check
+with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,14 @@ on that build at ``74333b9``, for its record check.
      - 
    * - 09
      - Spares, decap, lifted trunk: ``make signoff`` from a clean checkout, all checks pass but ``rebuilt``
+     - +6.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 11,292
+   * - 10
+     - Release 1.1 confirmed: ``make signoff`` from a clean checkout of ``3574ee2``, ``SIGNOFF PASS``, all own checks pass
      - +6.6
      - 0
      - +6.4 (FF)

@@ -10,34 +10,26 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows the routed design of run 09. The four tile-cache banks stand on the south
+The picture shows the routed design of run 10 (the same picture, byte for byte, as run
+09's). The four tile-cache banks stand on the south
 edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
 staging buffers in the north-east corner.
 
 ## Status
 
-**Signed off. Release 1.1** is run 09's layout, with its views committed in `74333b9` and
-the spare-aware scan shift check of `0620c69`. The commit that carries this paragraph is
-the release, and its flow stage inputs equal those of run 09's commit.
-Release 1.1 has the function, pins and LEF abstract of release 1.0. It adds 76 clusters of
-spare cells (1,140 cells, 1.35% of the standard cells) for metal-only changes, decap cells
-(200.6 pF) in the row gaps, and moves the top of the clock tree out of the bank field
-(`runs/09_spares_decap_trunk.rst`).
+**Signed off. Release 1.1** is commit `3574ee2`, and this commit with it, since no commit
+after it changes an input of any flow stage. Release 1.1 has the function, pins and LEF
+abstract of release 1.0. It adds 76 clusters of spare cells (1,140 cells, 1.35% of the
+standard cells) for metal-only changes, decap cells (200.6 pF) in the row gaps, and moves the
+top of the clock tree out of the bank field (`runs/09_spares_decap_trunk.rst`).
 
-Run 09 is `make signoff` from a clean checkout at commit `3503f3c`, with an empty build
-folder, on 8 threads, started 1 h 54 min into a session (3 h 20 min). Its whole
-`signoff run` in both modes at SS, TT and FF passed 29 checks and failed one, `rebuilt`,
-because that commit still held release 1.0's Liberty models in `handoff/`. The views of
-run 09 are committed in `74333b9`, which changes no input of any flow stage.
-The project's own checks on run 09's final database all passed except the scan shift check,
-which counted the 76 spare flops as scan flops missing from the chains. The check now leaves
-spare flops out (as the floorplan check does), and run again on run 09's final netlist it
-passes: eight chains of 1,410 to 1,411 flops, 1,026 bits checked, all as predicted.
-At `74333b9`, a whole `signoff run` on run 09's build gave `SIGNOFF PASS` with 29 checks
-passed (`--record`, which rewrote `runs/signoff.csv` from it), and `signoff run --release`
-on the same build gave `SIGNOFF PASS` with 30 checks passed. A clean `make signoff` at that
-commit has not been run. Its stage inputs equal those of `3503f3c`, so it would rebuild run
-09's databases, but that was not shown by a run.
+Run 10 is `make signoff` from a clean checkout of `3574ee2`, with an empty build folder, on
+8 threads, started 2 minutes into a session (3 h 27 min). Its whole `signoff run` in both
+modes at SS, TT and FF gave `SIGNOFF PASS` with 30 checks passed, `rebuilt` among them (the
+views that it built equal those in `handoff/`), and every one of the project's own checks
+passed. `signoff run --release` on run 10's build gave `SIGNOFF PASS` with 30 checks passed. Every figure that
+sign-off reports equals run 09's, the run that first built this layout
+(`runs/10_release_confirmation.rst`). The figures below are run 10's.
 
 **Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
 builds from that commit with `make signoff`.
@@ -48,29 +40,29 @@ a reason from a report, a review finding or a failing test, given in its commit.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 09, sign-off slack | met |
-| Hold at SS, TT, FF | slack >= 0 | +16.6, +13.7, +6.4 ps | 09, sign-off slack | met |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 09, sign-off slack | met |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 09, bench | met |
-| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 09, own check | met |
-| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 84,238 placed with 1,140 spares | 09 | planned size corrected in the specification |
-| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 09, sign-off goals | met, fixed at RTL freeze |
-| Starting utilization | 54% | 55.2% at placement, 57.0% after routing (decap and filler not counted) | 09 | met |
-| Pins | all on the south edge, in the neighbours' order | all 475 | 09, floorplan check in CI | met |
-| Macros | upright only, 2 um halos | all eight upright | 09, sign-off macros | met |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | 09, sign-off routing | met |
-| SLVT share | <= 25% of cells | 1.0% (858 of 84,238) | 09, own check | met |
-| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 09, own scan shift check | met |
-| Static IR drop | <= 3% per rail | 0.78% (5.5 mV) | 09, sign-off | met |
-| LVS | clean | passes | 09, sign-off | met |
-| DRC and routing | clean | clean | 09, sign-off | met |
-| Port register skew | within 5% or 30 ps of the mean | 32.0 ps, within 44.5 ps | 09, sign-off clocks | met |
-| Clock-pin slew at TT | <= 60 ps | 48.1 ps | 09, sign-off clocks | met |
-| Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 09, sign-off electrical | met |
-| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 09, own check | met |
-| Register fanout | <= 24 sinks per datapath register | worst 24 | 09, own check | met |
-| Netlist against RTL | equal | equiv and rtl pass | 09, sign-off | met |
-| Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um | 09, own check | met |
+| Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 10, sign-off slack | met |
+| Hold at SS, TT, FF | slack >= 0 | +16.6, +13.7, +6.4 ps | 10, sign-off slack | met |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 10, sign-off slack | met |
+| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 10, bench | met |
+| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 10, own check | met |
+| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 84,238 placed with 1,140 spares | 10 | planned size corrected in the specification |
+| Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 10, sign-off goals | met, fixed at RTL freeze |
+| Starting utilization | 54% | 55.2% at placement, 57.0% after routing (decap and filler not counted) | 10 | met |
+| Pins | all on the south edge, in the neighbours' order | all 475 | 10, floorplan check in CI | met |
+| Macros | upright only, 2 um halos | all eight upright | 10, sign-off macros | met |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | 10, sign-off routing | met |
+| SLVT share | <= 25% of cells | 1.0% (858 of 84,238) | 10, own check | met |
+| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 10, own scan shift check | met |
+| Static IR drop | <= 3% per rail | 0.78% (5.5 mV) | 10, sign-off | met |
+| LVS | clean | passes | 10, sign-off | met |
+| DRC and routing | clean | clean | 10, sign-off | met |
+| Port register skew | within 5% or 30 ps of the mean | 32.0 ps, within 44.5 ps | 10, sign-off clocks | met |
+| Clock-pin slew at TT | <= 60 ps | 48.1 ps | 10, sign-off clocks | met |
+| Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 10, sign-off electrical | met |
+| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 10, own check | met |
+| Register fanout | <= 24 sinks per datapath register | worst 24 | 10, own check | met |
+| Netlist against RTL | equal | equiv and rtl pass | 10, sign-off | met |
+| Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um | 10, own check | met |
 
 The testbench passes all eleven runs on the RTL and on the final netlist (gatesim), coverage
 is 99.7% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
@@ -79,15 +71,22 @@ gives the reason for each. Power on the workload is 46.2 mW (clock 4.6 mW), of w
 macros' Liberty and the specification's estimates give 24.6 mW, so power and IR drop are
 estimates. The decap cells add 200.6 pF between the rails and about 0.8 uW of leakage at
 TT, which the power check does not see, since the kit has no Liberty for them. All these are
-run 09's. Short excerpts of its reports are in `runs/09_report_excerpts.txt`.
+run 10's. Short excerpts of its reports are in `runs/10_report_excerpts.txt`.
 
 Open findings that fail no check:
 
-- The tree stage's estimate now meets the routed clock within 5 ps on both halves of the
-  tree (run 09: free half -5.0 ps, gated half +1.5 ps, against -25.5 and -2.3 in release
-  1.0), but the free half's spread grew from 4.6 to 8.8 ps, and some leaf nets still route
-  at three to five times their estimated length. Neither was traced.
-- The bank clock leads were not set again from run 09's routed P4 and P5 slacks.
+- The tree stage's estimate meets the routed clock within 5 ps on both halves of the tree
+  (run 10: free half -5.0 ps, gated half +1.5 ps, against -25.5 and -2.3 in release 1.0),
+  but the free half's spread is 8.8 ps (4.6 in release 1.0). Run 10's trace puts it in the
+  branch nets that cross a bank sideways, which read up to 1.8 times the fitted wire
+  capacitance, and not in the leaves; the leaf nets that read three to five times their
+  length estimate carry a per-pin access capacitance that a length-only estimate leaves out.
+  No fix was tried.
+- The bank clock leads were not changed in release 1.1. Run 10's routed slacks before the
+  ECO call for 75, 100, 90 and 120 ps in place of 80, 70, 80 and 90 (bank 1's P5 has 5.2 ps
+  against 64.6 ps on its P4).
+  A new tree changes the Liberty views, so new leads need a build that writes the views and
+  then another clean run to confirm them, which did not fit this release.
 - Run 06's single M3 corner spacing was never explained, and no later run has one
   (`runs/07_repair_before_routing.rst`).
 
@@ -97,8 +96,8 @@ Open findings that fail no check:
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east. `make signoff` builds them before its sign-off run. The LEF, both
-Liberty models and the pin order file are committed in `handoff/`, byte-equal to run
-09's, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
+Liberty models and the pin order file are committed in `handoff/`, byte-equal to runs
+09 and 10, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
@@ -127,6 +126,8 @@ Other targets:
 | `make signoff` | Every stage from a clean build folder to GDS and the views, the whole `signoff run`, then the project's own checks |
 | `make checks`, `make checks-bad` | The project's own checks (reset, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
 | `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
+| `make clock-branches` | The same difference traced up the tree: its spread within groups of registers that share a net, the branch nets' extracted capacitance against their Steiner length, and a fit of every clock net's capacitance to length and pin count |
+| `make bank-slacks` | Each SRAM's routed setup and hold slack on its input and output side, its clock lead and the delay cells on its branch, before the ECO |
 | `make decap-report` | Decap and filler cells in the final database, with the decap capacitance and leakage at TT from `flow/ebro_dwb/decap_cells.csv` |
 | `python3 scripts/decap_table.py` | Regenerates `flow/ebro_dwb/decap_cells.csv` from the kit's transistor netlists in ngspice |
 | `python3 model/make_cases.py` | Regenerates the test cases in `tests/cases/` from the reference model |
