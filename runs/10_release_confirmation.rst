@@ -107,7 +107,68 @@ between them. Moving each lead by half the difference balances them: 75, 100, 90
 in place of 80, 70, 80 and 90.
 
 These leads are not in release 1.1. A new tree changes the Liberty models, so a lead
-change needs one build to write the views and a second clean run to confirm them.
+change needs one build to write the views and a second clean run to confirm them, which did
+not fit the session. They were tried instead as run 10L: run 10's placement, then the clock
+stage and detailed routing (6 threads) with ``macro_clock_leads`` set to 75, 100, 90 and
+120 ps in ``flow/ebro_dwb/clock.tcl``, nothing else changed, then extraction and ``make
+bank-slacks``, and the ECO stage's report of the extracted timing before its repair. The
+ECO, fill and sign-off were not run on it.
+
+.. list-table:: Run 10L before the ECO, ps (``make bank-slacks``; mean register arrival 453.6 ps)
+   :header-rows: 1
+   :widths: 14 12 12 12 12 12 12 12
+
+   * - Bank
+     - Planned lead
+     - Lead
+     - P4 setup
+     - P5 setup
+     - Input hold
+     - Output hold
+     - Delay cells
+   * - 0
+     - 75
+     - 88.8
+     - 57.5
+     - 31.0
+     - 19.7
+     - 182.6
+     - 3
+   * - 1
+     - 100
+     - 116.2
+     - 51.7
+     - 58.2
+     - 26.5
+     - 175.8
+     - 1
+   * - 2
+     - 90
+     - 106.0
+     - 42.9
+     - 39.6
+     - 28.2
+     - 164.2
+     - 2
+   * - 3
+     - 120
+     - 142.5
+     - 77.8
+     - 94.9
+     - 49.5
+     - 166.1
+     - 1
+
+Every bank now keeps at least 31 ps of setup on both sides (run 10: 5.2 ps on bank 1's P5).
+The detailed route has no violation. Over the whole design, setup before the ECO is +14.0 ps
+at SS, against +5.2 in run 10, and the worst path is no longer a bank's: it is
+``u_filter0.p6_value_r[18]``, which was at +12.2 ps in run 10. Hold before the ECO is
+-6.8 ps over four endpoints, all scan inputs (run 10: -28.8 ps over three), misses of the
+kind that the ECO repaired in run 10. The leads land 14 to 23 ps over the plan, as in run 10. The vertex
+buffers' input hold stays the lowest of any macro (4.3 and 4.5 ps before the ECO; their
+lead is 0). These are figures before the ECO, so they are evidence for the leads and not
+sign-off figures. The leads are the next base-layer change to make, with a clean run to
+confirm them.
 
 Where the free half's spread comes from
 ---------------------------------------

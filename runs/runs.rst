@@ -157,3 +157,11 @@ with the same figures.
      - 0
      - 0
      - 11,292
+   * - 10L
+     - Bank leads 75, 100, 90, 120 ps on run 10's placement, to detailed routing; figures before the ECO on extracted parasitics
+     - +14.0
+     - 0
+     - -6.8 (FF)
+     - 0
+     - 0
+     - 

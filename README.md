@@ -85,8 +85,11 @@ Open findings that fail no check:
 - The bank clock leads were not changed in release 1.1. Run 10's routed slacks before the
   ECO call for 75, 100, 90 and 120 ps in place of 80, 70, 80 and 90 (bank 1's P5 has 5.2 ps
   against 64.6 ps on its P4).
-  A new tree changes the Liberty views, so new leads need a build that writes the views and
-  then another clean run to confirm them, which did not fit this release.
+  A trial of those leads to detailed routing (run 10L, not signed off) kept every bank at
+  31 ps or more of setup on both sides before the ECO, and moved the design's worst setup
+  before the ECO from +5.2 to +14.0 ps, now off the banks. A new tree changes the Liberty
+  views, so the leads need a build that writes the views and then another clean run to
+  confirm them, which did not fit this release.
 - Run 06's single M3 corner spacing was never explained, and no later run has one
   (`runs/07_repair_before_routing.rst`).
 
