@@ -209,7 +209,7 @@ table.
    * - 2
      - AXI_ATTR
      - [3:0] arcache, [6:4] arprot, [11:8] arqos
-     - 0
+     - 0x0C23
      - none
    * - 3
      - ZONE_GRID
@@ -264,6 +264,36 @@ weights follow from these registers is given in the specification, section Zone 
 
 The active frame fields (width_tiles, height_tiles, eye_x, eye_y) come from the FRAME
 header only. After reset they are 1, 1, 0 and 0.
+
+AXI_ATTR resets to 0x0C23 from release 1.2 on, and to 0 in release 1.1. Release 1.2 is a
+metal-only change on release 1.1's base layers, so its RTL is release 1.1's with the patch
+in ``eco/eco1`` applied. ``rtl/`` holds the reset value 0 until a base-layer revision takes
+the patch in. A REG_WRITE still sets all eleven bits, 0 included.
+
+.. list-table:: AXI_ATTR after reset
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - Field
+     - Bits
+     - Reset
+     - Meaning
+   * - arcache
+     - 3:0
+     - 0011
+     - Normal non-cacheable bufferable
+   * - arprot
+     - 6:4
+     - 010
+     - Unprivileged, non-secure, data
+   * - arqos
+     - 11:8
+     - 1100
+     - Display priority
+
+The interconnect's display port answers a secure read (arprot[1] = 0) with an error
+response, so with a reset value of 0 every beat of a frame sent before software writes
+AXI_ATTR would be flagged. Reads at QoS 0 also lose arbitration to the CPUs.
 
 Frame packets
 -------------
@@ -386,9 +416,11 @@ Requests
      - ZONE_BASE + z x 131,072 + r x 1,024 + s x 128
 
 ``m_axi_arcache``, ``m_axi_arprot`` and ``m_axi_arqos`` come from AXI_ATTR of the active
-set. Tile bursts are 1 KB long and 1 KB aligned, and mesh bursts are at most 128 bytes
-long and 128-byte aligned, so no burst crosses a 4 KB boundary. Software keeps both tables
-inside the 40-bit address space.
+set. They show it in every cycle, also while ``m_axi_arvalid`` is low, so from a reset
+until the first frame after it they carry AXI_ATTR's reset value. Tile bursts are 1 KB
+long and 1 KB aligned, and mesh bursts are at most 128 bytes long and 128-byte aligned, so
+no burst crosses a 4 KB boundary. Software keeps both tables inside the 40-bit address
+space.
 
 Mesh reads start a few cycles after the frame starts, once the four zones are known. For
 each mesh row r from 0 to NR - 1, staging buffer 0 (zones z00, z01) and then staging
@@ -505,6 +537,9 @@ stretched to at least two cycles of ``rst``.
    * - ``pix_valid``
      - Falls at the edge at which ``rst`` rises, changes only on edges
      - Low until the first beat of the first frame after reset
+   * - ``m_axi_arcache``, ``m_axi_arprot``, ``m_axi_arqos``
+     - Take AXI_ATTR's reset value at the edge after the one at which ``rst`` rises
+     - Hold it until the first FRAME packet after the reset is taken
    * - Other outputs
      - Undefined while their valid is low, ``scan_out`` follows the chains
      - As in normal operation

@@ -544,6 +544,16 @@ invalid. The enable of every clock gate includes ``rst``, so registers behind a 
 the reset too. ``cmd_ready`` and ``pix_valid`` are low in every cycle in which ``rst`` is
 high.
 
+In release 1.2 both copies of AXI_ATTR, shadow and active, reset to 0x0C23 (arcache 0011,
+arprot 010, arqos 1100), so a frame that starts before software writes AXI_ATTR reads
+non-secure and at display priority. The interface specification, section Registers, gives
+the reason. Release 1.1 resets them to 0. Release 1.2 is a metal-only change on release
+1.1's spare cells, so ``rtl/`` holds the value 0 until a base-layer revision takes in the
+patch from ``eco/eco1``. make applies that patch, with those of the reference model and
+the testbench, to a copy in ``build/eco1`` (``make eco1-source``), and release 1.2 is
+signed off on that copy. Five bits of each copy reset to 1, and for each of these ten
+registers the change is an OR of its next state with ``rst``.
+
 The AXI handshakes ``m_axi_arvalid`` and ``m_axi_rready`` are ANDed with ``rst_async_n &
 ~rst``. They fall with ``rst_n`` at once and stay low until both resets have ended,
 because the interconnect port is reset by the same pin and must see no transfer from then
@@ -1110,7 +1120,10 @@ specification. Each run compares each beat with the reference model bit for bit,
 simulations use the project's own SRAM models. In every run the testbench also checks that
 ``cmd_ready`` and ``pix_valid`` change only within 100 ps after a rising edge of ``clk``,
 wherever ``rst_n`` moves, and that ``m_axi_arvalid`` and ``m_axi_rready`` fall at once with
-``rst_n``.
+``rst_n``. Every read request must carry the AR attributes of its frame. From release 1.2
+on, the attribute outputs must also hold AXI_ATTR's reset value from the fifth edge after
+``rst_n`` falls until the first FRAME header after the reset is taken, which is the only
+place where the active copy's reset value can be seen.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1154,6 +1167,13 @@ wherever ``rst_n`` moves, and that ``m_axi_arvalid`` and ``m_axi_rready`` fall a
        every zone register is used. Cell 2 is narrow, so a reciprocal read for cell 2 instead
        of cell 6 changes the weights. An 18-tile-wide frame whose tile rows start with misses
        while the tiles 16 columns away are still cached, with ``m_axi_arready`` at 40%
+   * - reset on case attributes (release 1.2)
+     - Three frames: the first with AXI_ATTR as reset, whose reads must carry arcache 3,
+       arprot 2 and arqos 12, the second with AXI_ATTR written with 0, which shows a bit
+       stuck at 1, and the third with 0x035C, the reset value's complement. Both resets in
+       mid-frame fall in the third frame, and each pass after a reset starts again with the
+       first frame, which must read with 0x0C23. Neighbouring frames read different tables,
+       so a read cannot pass for one of the frame before or after
 
 The project's own checks cover what sign-off does not measure: a four-state simulation in
 which no control output is unknown after reset, a scan shift simulation through every
