@@ -14,7 +14,7 @@ CHECK_CASES    := tests/cases/checks
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
-        check-spares scan-chains-traced check-trace-bad \
+        check-spares check-spares-change scan-chains-traced check-trace-bad \
         checks-bad check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
         check-scan-shift-bad check-spares-bad
 
@@ -49,6 +49,17 @@ check-scan-shift: $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 
 check-spares: $(CHECKS_DB)
 	python3 scripts/check_spares.py $(CHECKS_DB)
+
+# A small change made on spares must pass and list the spares it used. Each AXI_ATTR bit that
+# release 1.2 changes gets D or reset through a spare NOR2 and INV, in a copy of the database.
+check-spares-change: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(CHECK_CASES)/spares_change.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_changed.odb
+	@python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_changed.odb > $(CHECKS_BUILD)/spares_changed.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/spares_changed.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^used spares [1-9]' $(CHECKS_BUILD)/spares_changed.log; then \
+	    echo "check-spares-change: the check must pass a finished change and list its spares"; exit 1; \
+	fi
 
 # Bad inputs. Each must make its check fail, and the output must name the fault that the
 # input carries, so that a design that fails already cannot stand in for the demonstration.
@@ -112,14 +123,27 @@ check-scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 	$(call expect_failure,$(scan_shift_cut),scan_shift_cut,^CHAIN 3 .* mismatches [1-9])
 	$(call expect_failure,$(scan_unbalanced),scan_unbalanced,differ by more than one)
 
-# A hole in the spare grid around the cluster nearest the core's centre, and another cluster's
-# flop of the wrong cell. The check must name both faults.
+# Three bad databases. The first has a hole in the spare grid around the cluster nearest the
+# core's centre and another cluster's flop of the wrong cell. The second carries a change on
+# spares left unfinished: a used spare's input left floating, a spare with an input moved but
+# its output open, and a spare output added to a net that already has a driver. In the third,
+# a change on the 64 flops of one zone register takes every NOR2 and INV of the clusters
+# around them, so the free ones no longer reach every register. The check must name every fault.
 spares_damaged = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_damaged.odb
+spares_unfinished = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_unfinished.odb
+spares_drained = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_drained.odb
 
 check-spares-bad: $(CHECKS_DB)
 	python3 $(CHECK_CASES)/spares_damage.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_damaged.odb
 	$(call expect_failure,$(spares_damaged),spares_damaged,^too far: register .* um from the nearest full cluster)
 	$(call expect_failure,$(spares_damaged),spares_damaged_flop,^wrong cell: .*flop)
+	python3 $(CHECK_CASES)/spares_change.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_unfinished.odb --damage
+	$(call expect_failure,$(spares_unfinished),spares_unfinished_floating,^floating input: .* of a used spare)
+	$(call expect_failure,$(spares_unfinished),spares_unfinished_half,^half-made: .* drives nothing)
+	$(call expect_failure,$(spares_unfinished),spares_unfinished_contention,^output contention: )
+	python3 $(CHECK_CASES)/spares_change.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_drained.odb \
+	    --registers 'shadow_zone_cx0_r\['
+	$(call expect_failure,$(spares_drained),spares_drained,^free reach: register .* from the nearest free (inv|nor2))
 
 # The chain description traced from a netlist, for a database whose flow description is
 # gone or in doubt. A chain cut after its first flop must stop the trace.
