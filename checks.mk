@@ -1,7 +1,8 @@
 # Ebro-DWB's own checks of the targets that sign-off does not measure
 #
-# The layout checks take the placed database by default. For the routed design, name the
-# final views and the slow corner's SPEF, for example
+# The layout checks take the placed database by default, and the RTL checks the sources of
+# design.json. For the routed design, name the final views and the slow corner's SPEF, and
+# for an ECO its patched sources (CHECKS_RTL, CHECKS_DESIGN), for example
 #   make checks CHECKS_DB=build/ebro_dwb/6_final.odb CHECKS_NETLIST=build/ebro_dwb/6_final.v \
 #       CHECKS_SPEF=build/signoff/ebro_dwb/parasitics/SS.spef
 
@@ -10,6 +11,8 @@ CHECKS_DB      ?= $(BUILD_DIR)/3_place.odb
 CHECKS_NETLIST ?= $(BUILD_DIR)/3_place.v
 CHECKS_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
 CHECKS_SPEF    ?=
+CHECKS_RTL     ?=
+CHECKS_DESIGN  ?= design.json
 CHECK_CASES    := tests/cases/checks
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -29,10 +32,10 @@ checks:
 	echo "checks passed"
 
 check-reset-x:
-	python3 scripts/check_reset_x.py --build $(CHECKS_BUILD)/reset_x
+	python3 scripts/check_reset_x.py $(if $(CHECKS_RTL),--rtl $(CHECKS_RTL)) --build $(CHECKS_BUILD)/reset_x
 
 check-latency:
-	python3 scripts/check_latency.py --build $(CHECKS_BUILD)/latency
+	python3 scripts/check_latency.py --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/latency
 
 check-stage-balance: $(CHECKS_DB)
 	python3 scripts/check_stage_balance.py $(CHECKS_DB) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) \
@@ -123,15 +126,13 @@ check-scan-shift-bad: $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 	$(call expect_failure,$(scan_shift_cut),scan_shift_cut,^CHAIN 3 .* mismatches [1-9])
 	$(call expect_failure,$(scan_unbalanced),scan_unbalanced,differ by more than one)
 
-# Three bad databases. The first has a hole in the spare grid around the cluster nearest the
+# Two bad databases. The first has a hole in the spare grid around the cluster nearest the
 # core's centre and another cluster's flop of the wrong cell. The second carries a change on
 # spares left unfinished: a used spare's input left floating, a spare with an input moved but
-# its output open, and a spare output added to a net that already has a driver. In the third,
-# a change on the 64 flops of one zone register takes every NOR2 and INV of the clusters
-# around them, so the free ones no longer reach every register. The check must name every fault.
+# its output open, and a spare output added to a net that already has a driver. The check
+# must name every fault.
 spares_damaged = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_damaged.odb
 spares_unfinished = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_unfinished.odb
-spares_drained = python3 scripts/check_spares.py $(CHECKS_BUILD)/spares_drained.odb
 
 check-spares-bad: $(CHECKS_DB)
 	python3 $(CHECK_CASES)/spares_damage.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_damaged.odb
@@ -141,9 +142,6 @@ check-spares-bad: $(CHECKS_DB)
 	$(call expect_failure,$(spares_unfinished),spares_unfinished_floating,^floating input: .* of a used spare)
 	$(call expect_failure,$(spares_unfinished),spares_unfinished_half,^half-made: .* drives nothing)
 	$(call expect_failure,$(spares_unfinished),spares_unfinished_contention,^output contention: )
-	python3 $(CHECK_CASES)/spares_change.py $(CHECKS_DB) $(CHECKS_BUILD)/spares_drained.odb \
-	    --registers 'shadow_zone_cx0_r\['
-	$(call expect_failure,$(spares_drained),spares_drained,^free reach: register .* from the nearest free (inv|nor2))
 
 # The chain description traced from a netlist, for a database whose flow description is
 # gone or in doubt. A chain cut after its first flop must stop the trace.

@@ -25,8 +25,8 @@ def fail(message):
     sys.exit(1)
 
 
-def run_bench(build):
-    files = json.loads(Path("design.json").read_text())["files"]
+def run_bench(build, design):
+    files = json.loads(Path(design).read_text())["files"]
     models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
     missing = [name for name in files + models + [BENCH] if not Path(name).is_file()]
     if missing:
@@ -58,9 +58,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", help="judge this simulation log instead of running the testbench")
     parser.add_argument("--build", default="build/checks/latency")
+    parser.add_argument("--design", default="design.json", help="the design description that names the RTL")
     args = parser.parse_args()
 
-    log = Path(args.log) if args.log else run_bench(Path(args.build))
+    log = Path(args.log) if args.log else run_bench(Path(args.build), args.design)
     if not log.is_file():
         fail(f"{log} does not exist")
     text = log.read_text()
