@@ -8,10 +8,17 @@ was fixed at RTL freeze from the synthesized area: a core of 244.512 x 152.820 u
 of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal pins are on
 the south edge, and the block uses M1 to M7.
 
-The clock figures below come from the views that ``make views`` built from the final
-database of run 09, release 1.1, which are the ones committed in ``handoff/``. Release 1.1
-has the same function, pins and LEF abstract as release 1.0 (run 08, commit ``1c4f95c``),
-and adds spare cells and decap fill. Figures that name run 06 were measured on its routed database
+The current release is 1.2, a metal-only change on release 1.1's base layers in which
+AXI_ATTR resets to 0x0C23 (section Release 1.2 below). Its views are the ones committed in
+``handoff/``, and release 1.1's stay in ``handoff/release_1.1/``. The clock figures below
+come from the views that ``make views`` built from the final database of run 09, release
+1.1. Release 1.2 has the same pins, LEF abstract and clock tree. Its Liberty models differ
+from 1.1's by up to 6.6 ps on the arcs of ``pix_valid`` and ``cmd_ready``, which are gated
+with the internal reset whose tree now drives ten more gates, and by up to 0.6 fF on the
+pin capacitance of ``m_axi_rdata[224]`` to ``m_axi_rdata[252]``, whose wires now have the
+ECO's new wires beside them. Release 1.1 has the same function,
+pins and LEF abstract as release 1.0 (run 08, commit ``1c4f95c``), and adds spare cells and
+decap fill. Figures that name run 06 were measured on its routed database
 (commit ``e305e30``), and the pins and chains are unchanged since then. Hold inside the
 block closes with at least 6 ps at FF, which is kept for flat timing at the top, where a
 block's own hold paths can read a few ps worse than in the block alone.
@@ -299,10 +306,40 @@ clock tree, so using it needs no new clock route. It is on no scan chain. A chan
 uses it can hook it into the nearest chain (``SI`` from the neighbour's ``QN``, ``SE`` from
 the scan-enable buffer of that neighbour) in the same metal change.
 
-``python3 scripts/check_spares.py DATABASE.odb --table FILE`` lists the clusters with
-their centres. The table below was written by it from the final database of run 09.
+``python3 scripts/check_spares.py DATABASE.odb --table FILE --used-table FILE`` lists the
+clusters with their centres and the spares that a change used. The tables below were
+written by it from release 1.2's final database (run 11). Release 1.2 uses 20 spares of six
+clusters near the command decoder, all 76 clusters keep their cells in place, and every
+register still has a cluster within 22.0 um. The free cells of every kind are within
+53.5 um of every register; INV and NOR2 are the kinds that reach furthest, from the
+decoder's skid buffer.
 
 .. include:: spare_clusters.rst
+
+.. include:: spare_used.rst
+
+
+Release 1.2
+===========
+
+Release 1.2 changes one register field. Both copies of AXI_ATTR, the shadow and the active
+one, reset to 0x0C23 instead of 0, so a frame that starts before software writes AXI_ATTR
+reads with arcache 0011, arprot 010 (non-secure) and arqos 1100 (display priority). A
+REG_WRITE still sets all eleven bits. ``m_axi_arcache``, ``m_axi_arprot`` and
+``m_axi_arqos`` show the active copy in every cycle, so after a reset they carry 0x0C23
+until the first frame packet is taken.
+
+The change was made in the metal layers alone, on release 1.1's spare cells. No cell was
+added, removed, moved or resized, and the fill is release 1.1's. Ten registers take the OR
+of their old next state with the internal reset, each through a spare INV and a spare NOR2
+or NAND2. 41 nets were routed again, on M2 to M4. The masks that change are M1 (via landing
+pads on the cell pins), V1, M2, V2, M3, V3 and M4. M5 to M9 and V4 upward are release 1.1's,
+shape for shape, as sign-off's ``frozen`` check shows. The pins, the LEF abstract and the
+outline are unchanged.
+
+The RTL in ``rtl/`` still holds release 1.1's reset value. Release 1.2's sources are
+``rtl/`` with the patches in ``eco/eco1``, which ``make eco1-source`` applies to a copy in
+``build/eco1``. A base-layer revision will take the patch into ``rtl/``.
 
 
 Decoupling capacitance

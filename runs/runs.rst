@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09 and 10, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10 and 11, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
@@ -165,3 +165,11 @@ with the same figures.
      - 0
      - 0
      - 
+   * - 11
+     - Release 1.2, the metal-only ECO (AXI_ATTR resets to 0x0C23) on run 10's database: 20 spares, 41 nets on M2 to M4, M5 and up unchanged; sign-off passes but for ``record`` (no rows yet), then ``--record``
+     - +6.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 11,292

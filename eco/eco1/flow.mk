@@ -82,3 +82,15 @@ $(ECO1_DIR)/slack.csv: $(ECO1_STAMPS)/slack.sha
 	done
 	$(PYTHON_EXE) eco/eco1/slack_table.py $(ECO1_DIR) > $@
 	@cat $@
+
+# The netlist comparison must fail when nothing changed, and say so
+.PHONY: eco1-diff-bad
+
+eco1-diff-bad: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(ECO1_DIR)/bad
+	@if $(PYTHON_EXE) eco/eco1/netlist_diff.py $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v \
+	        --changes $(ECO1_DIR)/bad/changes.csv --report $(ECO1_DIR)/bad/cones.txt > $(ECO1_DIR)/bad/diff.log 2>&1; then \
+	    cat $(ECO1_DIR)/bad/diff.log; echo "netlist_diff passed two equal netlists"; exit 1; \
+	fi
+	@grep "^FAIL netlist_diff: the netlists have the same function" $(ECO1_DIR)/bad/diff.log
+	@echo "netlist_diff failed on two equal netlists, as it must"
