@@ -10,26 +10,44 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows the routed design of run 10 (the same picture, byte for byte, as run
-09's). The four tile-cache banks stand on the south
+The picture shows release 1.2's routed design (run 11), which differs from release 1.1's
+only in a few wires on M2 to M4 near the command decoder. The four tile-cache banks stand on the south
 edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
 staging buffers in the north-east corner.
 
 ## Status
 
-**Signed off. Release 1.1** is commit `3574ee2`, and this commit with it, since no commit
-after it changes an input of any flow stage. Release 1.1 has the function, pins and LEF
-abstract of release 1.0. It adds 76 clusters of spare cells (1,140 cells, 1.35% of the
-standard cells) for metal-only changes, decap cells (200.6 pF) in the row gaps, and moves the
-top of the clock tree out of the bank field (`runs/09_spares_decap_trunk.rst`).
+**Release 1.2** is a metal-only change on release 1.1's base layers: both copies of
+AXI_ATTR reset to 0x0C23 instead of 0 (`doc/interface.rst`, section Registers). It is made
+on 20 of release 1.1's spare cells, with no cell added, removed, moved or resized and the fill
+unchanged. 41 nets are routed again on M2 to M4, and M5 to M9 and V4 upward keep release
+1.1's shapes. `rtl/` still holds release 1.1's RTL; release 1.2's sources are `rtl/` with the
+patches in `eco/eco1`, which make applies to a copy (`runs/11_release_1_2_eco.rst`).
 
-Run 10 is `make signoff` from a clean checkout of `3574ee2`, with an empty build folder, on
-8 threads, started 2 minutes into a session (3 h 27 min). Its whole `signoff run` in both
-modes at SS, TT and FF gave `SIGNOFF PASS` with 30 checks passed, `rebuilt` among them (the
-views that it built equal those in `handoff/`), and every one of the project's own checks
-passed. `signoff run --release` on run 10's build gave `SIGNOFF PASS` with 30 checks passed. Every figure that
-sign-off reports equals run 09's, the run that first built this layout
-(`runs/10_release_confirmation.rst`). The figures below are run 10's.
+Run 11 built the ECO with make at `7bfd2d0` on run 10's build of release 1.1 and ran both
+sign-off configurations in full. Release 1.1's gave `SIGNOFF PASS` (30 checks). Release
+1.2's passed 30 checks and failed `record` only, because `runs/signoff.csv` had no rows for
+it yet. A second whole run of release 1.2's configuration on the same build, with
+`--record`, gave `SIGNOFF PASS` (30 checks) and wrote those rows. Every own check passed on
+the ECO's final database.
+
+**Release 1.2 is not signed off yet.** The signing run is `make signoff` from a clean checkout
+of the release commit, started early in a session, which builds release 1.1 and the ECO and
+must give `SIGNOFF PASS` for both configurations. It has not been made yet.
+
+**Release 1.1** is commit `3574ee2` and is signed off. Release 1.1 has the function, pins
+and LEF abstract of release 1.0. It adds 76 clusters of spare cells (1,140 cells, 1.35% of
+the standard cells) for metal-only changes, decap cells (200.6 pF) in the row gaps, and
+moves the top of the clock tree out of the bank field (`runs/09_spares_decap_trunk.rst`).
+Run 10 is `make signoff` from a clean checkout of `3574ee2` (3 h 27 min). Its whole `signoff
+run` in both modes at SS, TT and FF gave `SIGNOFF PASS` with 30 checks passed, every one of
+the project's own checks passed, and `signoff run --release` on its build passed too
+(`runs/10_release_confirmation.rst`). The head still rebuilds release 1.1's database
+exactly, since no later commit changes an input of a base stage, and its configuration
+holds the rebuilt views equal to `handoff/release_1.1/`.
+
+The figures below are release 1.2's, from run 11's sign-off, unless a row says otherwise.
+Where they differ from release 1.1's (run 10), the row gives both.
 
 **Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
 builds from that commit with `make signoff`.
@@ -40,38 +58,41 @@ a reason from a report, a review finding or a failing test, given in its commit.
 
 | Target (the specification's) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 10, sign-off slack | met |
-| Hold at SS, TT, FF | slack >= 0 | +16.6, +13.7, +6.4 ps | 10, sign-off slack | met |
-| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 10, sign-off slack | met |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 10, bench | met |
-| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 10, own check | met |
-| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5, 84,238 placed with 1,140 spares | 10 | planned size corrected in the specification |
+| Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 11, sign-off slack | met |
+| Hold at SS, TT, FF | slack >= 0 | +16.6, +13.6, +6.4 ps (release 1.1: +16.6, +13.7, +6.4) | 11, sign-off slack | met |
+| Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 11, sign-off slack | met |
+| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 11, bench | met |
+| Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 11, own check | met |
+| Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5 (74,694 from release 1.2's patched RTL), 84,238 placed with 1,140 spares | 10, 11 | planned size corrected in the specification |
 | Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 10, sign-off goals | met, fixed at RTL freeze |
 | Starting utilization | 54% | 55.2% at placement, 57.0% after routing (decap and filler not counted) | 10 | met |
 | Pins | all on the south edge, in the neighbours' order | all 475 | 10, floorplan check in CI | met |
-| Macros | upright only, 2 um halos | all eight upright | 10, sign-off macros | met |
-| Signal layers | M1 to M7 | M2 to M7 used, none above | 10, sign-off routing | met |
-| SLVT share | <= 25% of cells | 1.0% (858 of 84,238) | 10, own check | met |
-| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 10, own scan shift check | met |
-| Static IR drop | <= 3% per rail | 0.78% (5.5 mV) | 10, sign-off | met |
-| LVS | clean | passes | 10, sign-off | met |
-| DRC and routing | clean | clean | 10, sign-off | met |
-| Port register skew | within 5% or 30 ps of the mean | 32.0 ps, within 44.5 ps | 10, sign-off clocks | met |
-| Clock-pin slew at TT | <= 60 ps | 48.1 ps | 10, sign-off clocks | met |
-| Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 10, sign-off electrical | met |
-| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 10, own check | met |
-| Register fanout | <= 24 sinks per datapath register | worst 24 | 10, own check | met |
-| Netlist against RTL | equal | equiv and rtl pass | 10, sign-off | met |
-| Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um | 10, own check | met |
+| Macros | upright only, 2 um halos | all eight upright | 11, sign-off macros | met |
+| Signal layers | M1 to M7 | M2 to M7 used, none above | 11, sign-off routing | met |
+| SLVT share | <= 25% of cells | 1.0% (858 of 84,238) | 11, own check | met |
+| Scan | eight chains within one flop, shift through every chain | six of 1,411 and two of 1,410 | 11, own scan shift check | met |
+| Static IR drop | <= 3% per rail | 0.78% (5.5 mV) | 11, sign-off | met |
+| LVS | clean | passes | 11, sign-off | met |
+| DRC and routing | clean | clean | 11, sign-off | met |
+| Port register skew | within 5% or 30 ps of the mean | 32.0 ps, within 44.5 ps | 11, sign-off clocks | met |
+| Clock-pin slew at TT | <= 60 ps | 48.1 ps | 11, sign-off clocks | met |
+| Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 11, sign-off electrical | met |
+| Stage balance at SS | every pixel stage 70% to 100% | all seven within | 11, own check | met |
+| Register fanout | <= 24 sinks per datapath register | worst 24 | 11, own check | met |
+| Netlist against RTL | equal | equiv and rtl pass against release 1.2's patched RTL | 11, sign-off | met |
+| Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um, 20 used by release 1.2 | 11, own check | met |
+| Metal-only change (release 1.2) | no cell added, removed, moved or resized, upper masks kept | 0 cells changed, 41 nets rerouted on M2 to M4, M5 to M9 and V4 upward unchanged | 11, sign-off frozen | met |
 
-The testbench passes all eleven runs on the RTL and on the final netlist (gatesim), coverage
-is 99.7% of lines and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20
-caught). Three mutants survive with no effect that a port can show; `doc/design_review.rst`
-gives the reason for each. Power on the workload is 46.2 mW (clock 4.6 mW), of which the
+On release 1.2's patched sources the testbench passes all twelve runs (the twelfth checks
+AXI_ATTR's reset value) on the RTL and on both netlists (gatesim), coverage is 99.7% of lines
+and 99.4% of branches, and the mutant bars pass (29 of 30 and 18 of 20 caught). Release
+1.1's eleven runs gave the same figures. Three mutants survive with no effect that a port can show; `doc/design_review.rst`
+gives the reason for each. Power on the workload is 46.2 mW (clock 4.6 mW) in both releases, of which the
 macros' Liberty and the specification's estimates give 24.6 mW, so power and IR drop are
 estimates. The decap cells add 200.6 pF between the rails and about 0.8 uW of leakage at
-TT, which the power check does not see, since the kit has no Liberty for them. All these are
-run 10's. Short excerpts of its reports are in `runs/10_report_excerpts.txt`.
+TT, which the power check does not see, since the kit has no Liberty for them. These are
+run 11's, and the decap figures run 10's. Short excerpts of the reports are in
+`runs/11_report_excerpts.txt` and `runs/10_report_excerpts.txt`.
 
 Open findings that fail no check:
 
@@ -87,9 +108,15 @@ Open findings that fail no check:
   against 64.6 ps on its P4).
   A trial of those leads to detailed routing (run 10L, not signed off) kept every bank at
   31 ps or more of setup on both sides before the ECO, and moved the design's worst setup
-  before the ECO from +5.2 to +14.0 ps, now off the banks. A new tree changes the Liberty
-  views, so the leads need a build that writes the views and then another clean run to
-  confirm them, which did not fit this release.
+  before the ECO from +5.2 to +14.0 ps, now off the banks. A new tree moves the base
+  layers, so the leads are not part of the metal-only release 1.2. They wait for the next
+  base-layer revision, which will also take release 1.2's patch into `rtl/`.
+- In release 1.2 the two shadow AXI_ATTR bits whose spares are 44 um away
+  (`shadow_arcache_r[1]`, `shadow_arqos_r[3]`) lost about 360 ps of setup slack at SS in the
+  flow's timing, and keep 163 ps. The ten changed registers all gained hold margin.
+- OpenROAD stopped on signal 11 when the router wrote access points in a copy whose held
+  nets were special nets, so the ECO holds the other wires as obstructions instead
+  (`runs/11_release_1_2_eco.rst`).
 - Run 06's single M3 corner spacing was never explained, and no later run has one
   (`runs/07_repair_before_routing.rst`).
 
@@ -98,9 +125,12 @@ Open findings that fail no check:
 `make views` builds the views for the display-processor top from the final database into
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
-order from west to east. `make signoff` builds them before its sign-off run. The LEF, both
-Liberty models and the pin order file are committed in `handoff/`, byte-equal to runs
-09 and 10, and sign-off holds each equal to the rebuilt one. The Liberty models rest on the
+order from west to east. `make eco1-views` builds the same views from release 1.2's final
+database into `build/ebro_dwb_eco1/views/`, and `make signoff` builds both before its
+sign-off runs. The LEF, both Liberty models and the pin order file of release 1.2 are
+committed in `handoff/`, byte-equal to run 11's, and those of release 1.1 in
+`handoff/release_1.1/`, byte-equal to runs 09 and 10. Each configuration holds its views
+equal to the rebuilt ones. Release 1.2's LEF and pin order equal release 1.1's. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
@@ -115,8 +145,9 @@ The test command, which CI runs:
     make ci
 
 It runs the reference model's tests, the RTL's functional sign-off checks (lock, design,
-bench, coverage and mutants), the project's RTL-level checks, and the flow through
-placement with its floorplan and constraint checks and sign-off's early run.
+bench, coverage and mutants), the same on release 1.2's patched copy (lock, design and
+bench), the project's RTL-level checks, and the flow through placement with its floorplan
+and constraint checks and sign-off's early run.
 
 Other targets:
 
@@ -126,7 +157,11 @@ Other targets:
 | `make eco` | The timing ECO on the routed database: clock leaf sizing, design, setup and hold repair on extracted parasitics, then detailed routing of the whole design again from its guides |
 | `make eco-vt` | Hold misses under 6 ps that the ECO's reroute leaves, closed by LVT/SLVT swaps that move no wire. `final` reads its database |
 | `make views` | The hand-off views of the final database in `build/ebro_dwb/views/`, and the check that their port lists agree (`make views-bad-case` shows it failing on damaged views) |
-| `make signoff` | Every stage from a clean build folder to GDS and the views, the whole `signoff run`, then the project's own checks |
+| `make signoff` | Every stage from a clean build folder to release 1.1's GDS and views, release 1.2's ECO and views, the whole `signoff run` of both releases, then the project's own checks on release 1.2's database |
+| `make eco1-source` | Release 1.2's sources: `rtl/`, the testbench, the model and the cases with the patches of `eco/eco1` applied, in `build/eco1/` |
+| `make eco1-final`, `eco1-views` | Release 1.2's ECO on release 1.1's final database (synthesis of the patched RTL, the netlist comparison, the mapping onto spares, the routing of the touched nets, GDS) and its views, in `build/ebro_dwb_eco1/` |
+| `make eco1-slack` | Setup and hold slack of the ten changed registers at SS, TT and FF, before and after the ECO |
+| `make eco1-diff-bad` | The netlist comparison on two equal netlists, which it must fail |
 | `make checks`, `make checks-bad` | The project's own checks (reset, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
 | `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
 | `make clock-branches` | The same difference traced up the tree: its spread within groups of registers that share a net, the branch nets' extracted capacitance against their Steiner length, and a fit of every clock net's capacitance to length and pin count |
@@ -149,4 +184,5 @@ Other targets:
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), written by `make views` |
+| `handoff/` | The committed hand-off views of release 1.2 (LEF, SS and FF Liberty, pin order), written by `make eco1-views`, and release 1.1's in `release_1.1/` |
+| `eco/` | Release 1.2's patches to the sources and its ECO scripts on release 1.1's database |
