@@ -296,7 +296,9 @@ settings into ``signoff/ebro_dwb.common.toml`` changed none of its figures.
 
 Release 1.2's configuration (``signoff/ebro_dwb_eco1.toml``) passed every check but one:
 ``SIGNOFF FAIL ebro_dwb_eco1 (not signed off): 30 passed; failed: record``. The record check
-needs rows for the configuration in ``runs/signoff.csv``, which did not exist yet. DRC found
+needs rows for the configuration in ``runs/signoff.csv``, which did not exist yet. A second
+whole run on the same build with ``--record`` gave ``SIGNOFF PASS ebro_dwb_eco1: 30 passed``
+and wrote the 16 rows of ``ebro_dwb_eco1``, with the same figures as the first run. DRC found
 no marker (258 rules), LVS passed with no short, routing has no open, short or rule
 violation, and the kit has no antenna rules (antenna N/A, as for release 1.1). equiv proved
 all 11,296 registers' next states against the patched RTL's synthesis, and rtl compared the

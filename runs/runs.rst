@@ -7,7 +7,8 @@ figures are sign-off's on extracted parasitics. Area is the standard-cell area w
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
 on that build at ``74333b9``, for its record check. Run 10's sign-off passed that check
-with the same figures.
+with the same figures. The rows of ``ebro_dwb_eco1`` are release 1.2's, from run 11, written
+by ``signoff run signoff/ebro_dwb_eco1.toml --record`` on run 11's build at ``64597bd``.
 
 .. list-table::
    :header-rows: 1
