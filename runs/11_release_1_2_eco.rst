@@ -310,3 +310,22 @@ Every own check passed on the ECO's final database, with the patched sources for
 checks: reset (no unknown output), latency (8 to 13 cycles), stage balance, fanout (24),
 SLVT share (1.0%), scan shift through all eight chains, and the spare check (20 spares used,
 every register within 22.0 um of a full cluster, free cells of every kind within 53.5 um).
+
+What failed and what went unchecked
+-----------------------------------
+
+- The first full sign-off of release 1.2 failed ``record``, because ``runs/signoff.csv`` had
+  no rows for it. The ``--record`` run above wrote them.
+- The first routing attempt, with the other nets held as special nets, stopped on signal 11
+  after routing. Attempts 1 and 2 are judged on the mapping's own figure (the highest layer of
+  the wires that they would reroute); attempt 2 was never routed.
+- ``rtl`` proved 10,677 of release 1.2's 11,391 registers and left 714 compare points to 64
+  random runs of 20,000 cycles, against 10,679 and 712 for release 1.1. None of the ten
+  changed registers is among them, and ``equiv`` proved all 11,296 registers against the
+  patched RTL's synthesis.
+- The slack of the ten registers comes from the flow's timing without sign-off's OCV.
+  Sign-off's own figures cover them only through the design's worst paths.
+- The SRAM models are typical-only and the Liberty models carry no OCV, as in release 1.1.
+  The three surviving mutants are release 1.1's.
+- This run does not show that the head rebuilds release 1.2 from a clean checkout. That is
+  the signing run's job (README, section Status).
