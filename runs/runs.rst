@@ -2,13 +2,15 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10 and 11, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10, 11 and 12, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
 on that build at ``74333b9``, for its record check. Run 10's sign-off passed that check
 with the same figures. The rows of ``ebro_dwb_eco1`` are release 1.2's, from run 11, written
 by ``signoff run signoff/ebro_dwb_eco1.toml --record`` on run 11's build at ``64597bd``.
+The same run with ``--record`` on run 12's build, the release run, wrote them again
+byte-equal.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,14 @@ by ``signoff run signoff/ebro_dwb_eco1.toml --record`` on run 11's build at ``64
      - 
    * - 11
      - Release 1.2, the metal-only ECO (AXI_ATTR resets to 0x0C23) on run 10's database: 20 spares, 41 nets on M2 to M4, M5 and up unchanged; sign-off passes but for ``record`` (no rows yet), then ``--record``
+     - +6.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 11,292
+   * - 12
+     - Release 1.2 signing run: ``make signoff`` from a clean checkout of ``4645b02``, release 1.1's base and the ECO; both configurations ``SIGNOFF PASS``, and ``--release`` on release 1.2's passes
      - +6.6
      - 0
      - +6.4 (FF)

@@ -24,16 +24,15 @@ unchanged. 41 nets are routed again on M2 to M4, and M5 to M9 and V4 upward keep
 1.1's shapes. `rtl/` still holds release 1.1's RTL; release 1.2's sources are `rtl/` with the
 patches in `eco/eco1`, which make applies to a copy (`runs/11_release_1_2_eco.rst`).
 
-Run 11 built the ECO with make at `7bfd2d0` on run 10's build of release 1.1 and ran both
-sign-off configurations in full. Release 1.1's gave `SIGNOFF PASS` (30 checks). Release
-1.2's passed 30 checks and failed `record` only, because `runs/signoff.csv` had no rows for
-it yet. A second whole run of release 1.2's configuration on the same build, with
-`--record`, gave `SIGNOFF PASS` (30 checks) and wrote those rows. Every own check passed on
-the ECO's final database.
-
-**Release 1.2 is not signed off yet.** The signing run is `make signoff` from a clean checkout
-of the release commit, started early in a session, which builds release 1.1 and the ECO and
-must give `SIGNOFF PASS` for both configurations. It has not been made yet.
+Release 1.2 is commit `4645b02` and is signed off. Run 12 is `make signoff` from a clean
+checkout of `4645b02` with an empty build folder (3 h 48 min): it rebuilt release 1.1's
+database from the locked flow, made the ECO on it, and gave `SIGNOFF PASS` for both
+configurations in both modes at SS, TT and FF (release 1.1's 30 checks, with `rebuilt`
+against `handoff/release_1.1/`; release 1.2's 31 checks, with `frozen` and `rebuilt` against
+`handoff/`). Every own check passed on release 1.2's final database, and `signoff run
+signoff/ebro_dwb_eco1.toml --release` on run 12's build passed too
+(`runs/12_release_1_2_signing.rst`). Run 11 made the ECO first, on a copy of run 10's build,
+and run 12 repeats its figures to the last digit printed (`runs/11_release_1_2_eco.rst`).
 
 **Release 1.1** is commit `3574ee2` and is signed off. Release 1.1 has the function, pins
 and LEF abstract of release 1.0. It adds 76 clusters of spare cells (1,140 cells, 1.35% of
@@ -42,12 +41,12 @@ moves the top of the clock tree out of the bank field (`runs/09_spares_decap_tru
 Run 10 is `make signoff` from a clean checkout of `3574ee2` (3 h 27 min). Its whole `signoff
 run` in both modes at SS, TT and FF gave `SIGNOFF PASS` with 30 checks passed, every one of
 the project's own checks passed, and `signoff run --release` on its build passed too
-(`runs/10_release_confirmation.rst`). The head still rebuilds release 1.1's database
-exactly, since no later commit changes an input of a base stage, and its configuration
-holds the rebuilt views equal to `handoff/release_1.1/`.
+(`runs/10_release_confirmation.rst`). Run 12 rebuilt release 1.1's database from release
+1.2's commit with the same sign-off figures, and its configuration holds the rebuilt views
+equal to `handoff/release_1.1/`.
 
-The figures below are release 1.2's, from run 11's sign-off, unless a row says otherwise.
-Where they differ from release 1.1's (run 10), the row gives both.
+The figures below are release 1.2's, from run 11's sign-off, which run 12 repeated exactly,
+unless a row says otherwise. Where they differ from release 1.1's (run 10), the row gives both.
 
 **Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
 builds from that commit with `make signoff`.
@@ -128,8 +127,8 @@ SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, 
 order from west to east. `make eco1-views` builds the same views from release 1.2's final
 database into `build/ebro_dwb_eco1/views/`, and `make signoff` builds both before its
 sign-off runs. The LEF, both Liberty models and the pin order file of release 1.2 are
-committed in `handoff/`, byte-equal to run 11's, and those of release 1.1 in
-`handoff/release_1.1/`, byte-equal to runs 09 and 10. Each configuration holds its views
+committed in `handoff/`, byte-equal to runs 11 and 12, and those of release 1.1 in
+`handoff/release_1.1/`, byte-equal to runs 09, 10 and 12. Each configuration holds its views
 equal to the rebuilt ones. Release 1.2's LEF and pin order equal release 1.1's. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
