@@ -382,6 +382,31 @@ def grid_case():
     return Case(commands, dram)
 
 
+def attributes_case():
+    """AXI_ATTR as reset, then 0, then the complement of the reset value, each for one
+    frame. Neighbouring frames read different tables, so a read with the attributes of the
+    frame before or after cannot pass for one of its own."""
+    rng = random.Random(12)
+    dram = Dram()
+    write_source(dram, rng, SOURCE_A, 8 * 4)
+    write_source(dram, rng, SOURCE_B, 2 * 2)
+    columns, rows = mesh_size(8, 4)
+    write_zones(dram, rng, ZONES_A, 4, columns, rows, random_mesh(rng, 3.0, 0.8, 1.2))
+    columns, rows = mesh_size(2, 2)
+    write_zones(dram, rng, ZONES_B, 4, columns, rows, random_mesh(rng, 3.0, 0.8, 1.2))
+
+    # The last value also sets bit 7 and the upper bits, which the block ignores
+    centres = [16000, 48000], [16000, 48000]
+    commands = (reg_write(0, [SOURCE_A, ZONES_A])
+                + reg_write(3, grid_registers(*centres))
+                + frame_packet(2, 2, 30000, 30000)
+                + reg_write(0, [SOURCE_B, ZONES_B, 0x000])
+                + frame_packet(2, 2, 30000, 30000)
+                + reg_write(0, [SOURCE_A, ZONES_A, 0xFFFF_FFFF_FFFF_F3DC])
+                + frame_packet(8, 4, 30000, 30000))
+    return Case(commands, dram)
+
+
 CASES = {
     "identity": identity_case,
     "workload": workload_case,
@@ -391,6 +416,7 @@ CASES = {
     "packets": packets_case,
     "edges": edges_case,
     "grid": grid_case,
+    "attributes": attributes_case,
 }
 
 

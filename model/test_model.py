@@ -19,7 +19,7 @@ from ebro_dwb.memory import pixel_offset, source_tile_address  # noqa: E402
 
 def frame_config(width_tiles, height_tiles):
     return FrameConfig(width_tiles, height_tiles, 0, 0, 0, 0, 2, 2,
-                       (0,) * 8, (0,) * 8, (0,) * 7, (0,) * 7, False)
+                       (0,) * 8, (0,) * 8, (0,) * 7, (0,) * 7, 0x0C23, False)
 
 
 def test_lerp_ties_round_up():
@@ -157,6 +157,22 @@ def test_illegal_frame_keeps_size_and_truncation_swallows_header():
         (4, 2, False), (4, 3, True), (5, 2, True)]
     assert configs[2].source_base == 0x4000
     assert configs[2].zone_base == 0
+
+
+def test_axi_attributes_reset_and_all_bits_written():
+    frame = make_cases.frame_packet
+    stream = (frame(1, 1, 0, 0)
+              + make_cases.reg_write(2, [0])
+              + frame(1, 1, 0, 0)
+              + make_cases.reg_write(2, [0xFFFF_FFFF_FFFF_F3DC])
+              + frame(1, 1, 0, 0))
+    configs = decode_stream(stream)
+    assert [c.axi_attributes for c in configs] == [0x0C23, 0, 0x035C]
+
+    # The attributes case: the first frame after each reset reads with the reset value
+    case = make_cases.attributes_case()
+    configs = decode_stream(case.commands)
+    assert [c.axi_attributes for c in configs] == [0x0C23, 0, 0x035C]
 
 
 def main():

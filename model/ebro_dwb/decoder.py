@@ -17,6 +17,10 @@ ZONE_RX0 = 8
 ZONE_RY0 = 10
 REGISTER_COUNT = 12
 
+# arcache 0011, arprot 010, arqos 1100 in the fields [3:0], [6:4] and [11:8]
+AXI_ATTR_RESET = 0x0C23
+AXI_ATTR_MASK = 0xF7F
+
 MAX_FRAME_TILES = 240
 BASE_MASK = ((1 << 40) - 1) & ~0x3FF
 
@@ -35,6 +39,7 @@ class FrameConfig:
     centres_y: tuple
     reciprocals_x: tuple
     reciprocals_y: tuple
+    axi_attributes: int
     config_error: bool
 
     @property
@@ -74,6 +79,7 @@ def frame_tiles_legal(value):
 class Decoder:
     def __init__(self):
         self.shadow = [0] * REGISTER_COUNT
+        self.shadow[AXI_ATTR] = AXI_ATTR_RESET
         self.shadow[ZONE_GRID] = 0x22
         # A first frame with an illegal size keeps the reset size of one tile
         self.width_tiles = 1
@@ -143,6 +149,7 @@ class Decoder:
             centres_y=halfwords(registers, ZONE_CY0, 8),
             reciprocals_x=halfwords(registers, ZONE_RX0, 7),
             reciprocals_y=halfwords(registers, ZONE_RY0, 7),
+            axi_attributes=registers[AXI_ATTR] & AXI_ATTR_MASK,
             config_error=error,
         )
 
