@@ -36,7 +36,7 @@ route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FIL
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
                     flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
 eco_vt_inputs    := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/lib/eco_vt.tcl $(SETUP) $(SDC_FILES)
-final_inputs     := $(BUILD_DIR)/5_eco_vt.odb flow/lib/finish.tcl $(SETUP) $(SDC_FILES)
+final_inputs     := $(BUILD_DIR)/5_eco_vt.odb flow/lib/finish.tcl flow/lib/gds.tcl $(SETUP) $(SDC_FILES)
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
 
