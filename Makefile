@@ -129,34 +129,24 @@ ci-flow: flow-checks check-floorplan floorplan-bad-case early
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# Sign-off: every stage from a clean build folder to release 1.1's GDS and hand-off views, the
-# ECO of release 1.2 on that database with its own views, the whole sign-off run of each
-# release, then the project's own checks on the ECO's final database with its slow corner's
-# extracted parasitics
-SIGNOFF_OUT      ?= build/signoff/$(DESIGN)
-ECO1_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_eco1
+# Sign-off: every stage from a clean build folder to the GDS and the hand-off views, the whole
+# sign-off run, then the project's own checks on the final database with the slow corner's
+# extracted parasitics. Releases before 1.3 build from their own commits.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: signoff signoff-run ci ci-model ci-function ci-eco1-function ci-rtl-checks decap-report clock-compare \
-        clock-branches bank-slacks
+.PHONY: signoff ci ci-model ci-function ci-rtl-checks decap-report clock-compare clock-branches bank-slacks
 
-# The two releases are signed off side by side. The sign-off command makes its output folder
-# only once it runs, so the logs go beside it.
-signoff: $(BUILD_DIR)/6_final.odb views eco1-final eco1-views
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO1_SIGNOFF_OUT))
-	-signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
-	    signoff run signoff/$(DESIGN)_eco1.toml -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) > $(ECO1_SIGNOFF_OUT).log 2>&1; \
-	    wait
-	@tail -n 3 $(SIGNOFF_OUT).log $(ECO1_SIGNOFF_OUT).log
-	-$(MAKE) checks CHECKS_DB=$(ECO1_DIR)/6_final.odb CHECKS_NETLIST=$(ECO1_DIR)/6_final.v \
-	    CHECKS_CHAINS=$(BUILD_DIR)/scan_chains.txt CHECKS_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
-	    CHECKS_RTL=$(ECO1_COPY)/rtl CHECKS_DESIGN=$(ECO1_COPY)/design.json 2>&1 | tee build/checks.log
-	-python3 scripts/decap_report.py $(ECO1_DIR)/6_final.odb 2>&1 | tee build/decap_report.log
-	-$(MAKE) eco1-slack 2>&1 | tee build/eco1_slack.log
+# The sign-off command makes its output folder only once it runs, so the log goes beside it
+signoff: $(BUILD_DIR)/6_final.odb views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	-signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1
+	@tail -n 3 $(SIGNOFF_OUT).log
+	-$(MAKE) checks CHECKS_DB=$(BUILD_DIR)/6_final.odb CHECKS_NETLIST=$(BUILD_DIR)/6_final.v \
+	    CHECKS_CHAINS=$(BUILD_DIR)/scan_chains.txt CHECKS_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef 2>&1 | tee build/checks.log
+	-python3 scripts/decap_report.py $(BUILD_DIR)/6_final.odb 2>&1 | tee build/decap_report.log
 	@grep -q "^checks passed" build/checks.log || { echo "own checks failed: see build/checks.log"; exit 1; }
 	@grep -q "^decoupling capacitance" build/decap_report.log || { echo "no decap report: see build/decap_report.log"; exit 1; }
-	@grep -q "^register," build/eco1_slack.log || { echo "no slack table of the ECO: see build/eco1_slack.log"; exit 1; }
-	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "release 1.1 not signed off: see $(SIGNOFF_OUT).log"; exit 1; }
-	@grep -q "^SIGNOFF PASS" $(ECO1_SIGNOFF_OUT).log || { echo "release 1.2 not signed off: see $(ECO1_SIGNOFF_OUT).log"; exit 1; }
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT).log || { echo "not signed off: see $(SIGNOFF_OUT).log"; exit 1; }
 
 # Decap and filler in the final database, with the capacitance and leakage from the
 # ngspice table
@@ -195,7 +185,7 @@ bank-slacks: $(BUILD_DIR)/5_route.odb
 # Continuous integration: the model's own tests, the RTL's functional sign-off checks, the
 # RTL-level own checks, and the flow through placement with its checks and the early run.
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-model ci-function ci-eco1-function ci-rtl-checks ci-flow
+CI_STEPS := ci-model ci-function ci-rtl-checks ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -213,14 +203,8 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out build/signoff/$(DESIGN).function
 
-# Release 1.2's patched sources: the locked files, the design description and the bench
-ci-eco1-function: eco1-source
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench -j $(NUM_CORES) \
-	    --out build/signoff/$(DESIGN)_eco1.function
-
 ci-rtl-checks: check-reset-x check-latency
 
 include checks.mk
 include views.mk
-include eco/eco1/copy.mk
-include eco/eco1/flow.mk
+include eco/eco.mk

@@ -2,7 +2,7 @@
 #
 # The layout checks take the placed database by default, and the RTL checks the sources of
 # design.json. For the routed design, name the final views and the slow corner's SPEF, and
-# for an ECO its patched sources (CHECKS_RTL, CHECKS_DESIGN), for example
+# for a metal-only change its own sources (CHECKS_RTL, CHECKS_DESIGN), for example
 #   make checks CHECKS_DB=build/ebro_dwb/6_final.odb CHECKS_NETLIST=build/ebro_dwb/6_final.v \
 #       CHECKS_SPEF=build/signoff/ebro_dwb/parasitics/SS.spef
 

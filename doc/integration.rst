@@ -10,7 +10,7 @@ the south edge, and the block uses M1 to M7.
 
 The current release is 1.2, a metal-only change on release 1.1's base layers in which
 AXI_ATTR resets to 0x0C23 (section Release 1.2 below). Its views are the ones committed in
-``handoff/``, and release 1.1's stay in ``handoff/release_1.1/``. The clock figures below
+``handoff/``. Earlier releases build their views from their own commits. The clock figures below
 come from the views that ``make views`` built from the final database of run 09, release
 1.1. Release 1.2 has the same pins, LEF abstract and clock tree. Its Liberty models differ
 from 1.1's by up to 6.6 ps on the arcs of ``pix_valid`` and ``cmd_ready``, which are gated
@@ -337,9 +337,63 @@ pads on the cell pins), V1, M2, V2, M3, V3 and M4. M5 to M9 and V4 upward are re
 shape for shape, as sign-off's ``frozen`` check shows. The pins, the LEF abstract and the
 outline are unchanged.
 
-The RTL in ``rtl/`` still holds release 1.1's reset value. Release 1.2's sources are
-``rtl/`` with the patches in ``eco/eco1``, which ``make eco1-source`` applies to a copy in
-``build/eco1``. A base-layer revision will take the patch into ``rtl/``.
+Release 1.2 builds from its commit, ``4645b02``, where its RTL, model and testbench changes
+are patches that make applies to a copy of release 1.1's sources. From release 1.3 on, the
+change is part of ``rtl/``, the testbench, the model and the cases.
+
+
+Metal-only changes
+==================
+
+A later change can be made the same way as release 1.2's, on the spare cells of a signed-off
+release and in the metal layers alone. The base release's sources and flow stay as they are,
+so that make rebuilds its final database in ``$(BUILD_DIR)``. The change gets a folder of
+its own, ``eco/NAME``, with a design description (``design.json``) that names its sources,
+the changed files among them. Its sign-off configuration, ``signoff/ebro_dwb_NAME.toml``,
+takes the same limits and reads that description and the change's build folder. It also
+carries a ``[frozen]`` table against the base release's final database for M5 to M9 and
+V4 upward, and goals of zero cells added, removed, resized and moved. Release 1.2's
+configuration, ``signoff/ebro_dwb_eco1.toml`` at ``4645b02``, is the example.
+
+``make metal-eco-final ECO=eco/NAME`` runs the stages below into
+``$(BUILD_DIR)_NAME`` (``ECO_DIR`` can name another folder). Each reruns when the content
+of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Stage
+     - Work
+     - Output
+   * - Synthesis
+     - The changed sources through the base release's synthesis script
+     - ``1_synth.v``
+   * - Netlist comparison (``eco/netlist_diff.py``)
+     - A bit-parallel random simulation of both netlists finds the registers whose next
+       state changed, their cones and the change. Only an OR with another register's output
+       is mapped at present
+     - ``changes.csv``, ``cones.txt``
+   * - Mapping (``eco/map.py``)
+     - Each change goes on a spare INV and a NOR2 or NAND2 of the nearest free clusters,
+       with its second input from the nearest branch of the other register's buffer tree
+       that is routed no higher than M4. The new nets are named ``NAME_*``
+     - ``7_eco_map.odb``, ``eco_nets.txt``, ``eco_spares.csv``
+   * - Routing (``eco/route.py``)
+     - The touched nets are routed on M2 to M4 in a scratch copy in which every other wire
+       is an obstruction, and the new wires are copied into the database
+     - ``7_eco_route.odb``
+   * - Final (``eco/finish.tcl``)
+     - Database, netlist, parasitics, and GDS by the base flow's own GDS step
+     - ``6_final.odb``, ``6_final.spef``, ``6_final.gds``
+
+``make metal-eco-views ECO=eco/NAME`` writes the hand-off views from the change's final
+database by the base release's recipe, and ``make metal-eco-slack ECO=eco/NAME`` gives the
+setup and hold slack of each changed register at SS, TT and FF before and after the change.
+``make metal-eco-diff-bad`` (also ``make eco1-diff-bad``) shows the netlist comparison
+failing on two equal netlists, as it must. The spare-cell check
+(``scripts/check_spares.py``) lists the spares that a change used, and ``make
+check-spares-bad`` shows it failing on an unfinished change.
 
 
 Decoupling capacitance

@@ -1,26 +1,26 @@
 include = ["signoff/ebro_dwb.limits.toml", "signoff/ebro_dwb.common.toml"]
 design = "design.json"
 
-# Release 1.1, whose base layers every later metal-only release keeps
+# Release 1.3, a base-layer revision with release 1.2's function in the sources
 [files]
 synth = "build/ebro_dwb/1_synth.v"
 odb = "build/ebro_dwb/6_final.odb"
 gds = "build/ebro_dwb/6_final.gds"
 
-# Release 1.1's hand-off views, held equal to the ones that make views rebuilds from its
+# The committed hand-off views, held equal to the ones that make views rebuilds from the
 # final database
 [[rebuilt]]
-committed = "handoff/release_1.1/ebro_dwb.lef"
+committed = "handoff/ebro_dwb.lef"
 built = "build/ebro_dwb/views/ebro_dwb.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/ebro_dwb_SS.lib"
+committed = "handoff/ebro_dwb_SS.lib"
 built = "build/ebro_dwb/views/ebro_dwb_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/ebro_dwb_FF.lib"
+committed = "handoff/ebro_dwb_FF.lib"
 built = "build/ebro_dwb/views/ebro_dwb_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/ebro_dwb_pins.txt"
+committed = "handoff/ebro_dwb_pins.txt"
 built = "build/ebro_dwb/views/ebro_dwb_pins.txt"

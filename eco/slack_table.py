@@ -1,6 +1,6 @@
-"""Slack of the changed registers before and after the ECO, from the tables of eco/eco1/slack.tcl.
+"""Slack of the changed registers before and after the ECO, from the tables of eco/slack.tcl.
 
-Run as: python3 eco/eco1/slack_table.py ECO_BUILD_DIR
+Run as: python3 eco/slack_table.py ECO_BUILD_DIR
 """
 
 import csv

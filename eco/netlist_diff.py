@@ -1,6 +1,6 @@
 """Functional difference between two synthesized netlists of the same design.
 
-Run as: python3 eco/eco1/netlist_diff.py BASE.v PATCHED.v --changes CHANGES.csv --report REPORT.txt
+Run as: python3 eco/netlist_diff.py BASE.v PATCHED.v --changes CHANGES.csv --report REPORT.txt
 """
 
 import argparse

@@ -1,6 +1,6 @@
 """Route the nets that the ECO touched, with every other wire held as it is.
 
-Run inside OpenROAD: openroad -python -threads N eco/eco1/route.py MAP.odb NETS.txt OUT.odb REPORT_DIR
+Run inside OpenROAD: openroad -python -threads N eco/route.py MAP.odb NETS.txt OUT.odb REPORT_DIR
 
 The router rips up and moves wires of nets that it was not asked to route, so it runs on a
 scratch copy in which every other net's wire is an obstruction of the same shapes. The touched
@@ -139,7 +139,7 @@ def main():
 
     held, shapes = hold_as_obstructions(block)
 
-    # Release 1.1's guides reach above M4, and the router refuses any guide outside its
+    # The base release's guides reach above M4, and the router refuses any guide outside its
     # layers, so the touched nets get new ones
     for net in block.getNets():
         net.clearGuides()

@@ -1,6 +1,8 @@
-"""Map the changed registers' new next state onto spare gates of release 1.1's database.
+"""Map the changed registers' new next state onto spare gates of the base release's database.
 
-Run inside OpenROAD: openroad -python eco/eco1/map.py BASE.odb CHANGES.csv SPARE_PLAN.json OUT_DIR
+Run inside OpenROAD: openroad -python eco/map.py BASE.odb CHANGES.csv SPARE_PLAN.json OUT_DIR NAME
+
+The new nets are named after the change (NAME_0_nor2, NAME_0_d and so on).
 """
 
 import csv
@@ -17,7 +19,6 @@ FLOP = re.compile(r"^(DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 HIGHEST_LEVEL = 4
-NET_PREFIX = "eco1_"
 
 
 def fail(message):
@@ -178,7 +179,10 @@ def new_net(block, name):
 
 def main():
     global UNITS
-    base, changes_file, plan_file, out_dir = sys.argv[1:5]
+    if len(sys.argv) != 6:
+        fail("usage: map.py BASE.odb CHANGES.csv SPARE_PLAN.json OUT_DIR NAME")
+    base, changes_file, plan_file, out_dir, change = sys.argv[1:6]
+    prefix = f"{change}_"
     out_dir = Path(out_dir)
     db = odb.dbDatabase.create()
     odb.read_db(db, base)
@@ -321,8 +325,8 @@ def main():
     for index, (register, cluster, inverter, logic, gate, tap, tap_distance) in enumerate(chosen):
         cut = cuts[register.getName()]
         ties = {iterm.getNet() for cell in (inverter, logic) for iterm in data_inputs(cell)}
-        inner = new_net(block, f"{NET_PREFIX}{index}_{gate}")
-        outer = new_net(block, f"{NET_PREFIX}{index}_{'x' if cut[0] == 'gate' else 'd'}")
+        inner = new_net(block, f"{prefix}{index}_{gate}")
+        outer = new_net(block, f"{prefix}{index}_{'x' if cut[0] == 'gate' else 'd'}")
         inverter_input = data_inputs(inverter)[0]
         logic_a, logic_b = data_inputs(logic)
         if cut[0] == "pin":

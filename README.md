@@ -21,11 +21,13 @@ staging buffers in the north-east corner.
 AXI_ATTR reset to 0x0C23 instead of 0 (`doc/interface.rst`, section Registers). It is made
 on 20 of release 1.1's spare cells, with no cell added, removed, moved or resized and the fill
 unchanged. 41 nets are routed again on M2 to M4, and M5 to M9 and V4 upward keep release
-1.1's shapes. `rtl/` still holds release 1.1's RTL; release 1.2's sources are `rtl/` with the
-patches in `eco/eco1`, which make applies to a copy (`runs/11_release_1_2_eco.rst`).
+1.1's shapes (`runs/11_release_1_2_eco.rst`). From release 1.3 on, `rtl/`, the testbench,
+the model and the cases carry release 1.2's function, and release 1.2's patches and copy of
+the sources are gone from the make chain.
 
-Release 1.2 is commit `4645b02` and is signed off. Run 12 is `make signoff` from a clean
-checkout of `4645b02` with an empty build folder (3 h 48 min): it rebuilt release 1.1's
+Release 1.2 is commit `4645b02` and is signed off. It builds from that commit with `make
+signoff`, which makes release 1.1's database and the ECO on it. Run 12 is `make signoff`
+from a clean checkout of `4645b02` with an empty build folder (3 h 48 min): it rebuilt release 1.1's
 database from the locked flow, made the ECO on it, and gave `SIGNOFF PASS` for both
 configurations in both modes at SS, TT and FF (release 1.1's 30 checks, with `rebuilt`
 against `handoff/release_1.1/`; release 1.2's 31 checks, with `frozen` and `rebuilt` against
@@ -41,9 +43,8 @@ moves the top of the clock tree out of the bank field (`runs/09_spares_decap_tru
 Run 10 is `make signoff` from a clean checkout of `3574ee2` (3 h 27 min). Its whole `signoff
 run` in both modes at SS, TT and FF gave `SIGNOFF PASS` with 30 checks passed, every one of
 the project's own checks passed, and `signoff run --release` on its build passed too
-(`runs/10_release_confirmation.rst`). Run 12 rebuilt release 1.1's database from release
-1.2's commit with the same sign-off figures, and its configuration holds the rebuilt views
-equal to `handoff/release_1.1/`.
+(`runs/10_release_confirmation.rst`). Release 1.1 builds from its commit. Run 12 rebuilt
+its database from release 1.2's commit with the same sign-off figures.
 
 The figures below are release 1.2's, from run 11's sign-off, which run 12 repeated exactly,
 unless a row says otherwise. Where they differ from release 1.1's (run 10), the row gives both.
@@ -124,12 +125,11 @@ Open findings that fail no check:
 `make views` builds the views for the display-processor top from the final database into
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
-order from west to east. `make eco1-views` builds the same views from release 1.2's final
-database into `build/ebro_dwb_eco1/views/`, and `make signoff` builds both before its
-sign-off runs. The LEF, both Liberty models and the pin order file of release 1.2 are
-committed in `handoff/`, byte-equal to runs 11 and 12, and those of release 1.1 in
-`handoff/release_1.1/`, byte-equal to runs 09, 10 and 12. Each configuration holds its views
-equal to the rebuilt ones. Release 1.2's LEF and pin order equal release 1.1's. The Liberty models rest on the
+order from west to east, and `make signoff` builds them before its sign-off run, whose
+`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` still holds
+release 1.2's LEF, both Liberty models and pin order file, byte-equal to runs 11 and 12,
+until release 1.3's replace them, so `rebuilt` fails on release 1.3's build until then.
+Release 1.2's LEF and pin order equal release 1.1's. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
@@ -143,10 +143,10 @@ The test command, which CI runs:
 
     make ci
 
-It runs the reference model's tests, the RTL's functional sign-off checks (lock, design,
-bench, coverage and mutants), the same on release 1.2's patched copy (lock, design and
-bench), the project's RTL-level checks, and the flow through placement with its floorplan
-and constraint checks and sign-off's early run.
+It runs the reference model's tests, the RTL's functional sign-off checks on `rtl/` (lock,
+design, bench with its twelve runs, coverage and mutants), the project's RTL-level checks,
+and the flow through placement with its floorplan and constraint checks and sign-off's early
+run.
 
 Other targets:
 
@@ -156,11 +156,10 @@ Other targets:
 | `make eco` | The timing ECO on the routed database: clock leaf sizing, design, setup and hold repair on extracted parasitics, then detailed routing of the whole design again from its guides |
 | `make eco-vt` | Hold misses under 6 ps that the ECO's reroute leaves, closed by LVT/SLVT swaps that move no wire. `final` reads its database |
 | `make views` | The hand-off views of the final database in `build/ebro_dwb/views/`, and the check that their port lists agree (`make views-bad-case` shows it failing on damaged views) |
-| `make signoff` | Every stage from a clean build folder to release 1.1's GDS and views, release 1.2's ECO and views, the whole `signoff run` of both releases, then the project's own checks on release 1.2's database |
-| `make eco1-source` | Release 1.2's sources: `rtl/`, the testbench, the model and the cases with the patches of `eco/eco1` applied, in `build/eco1/` |
-| `make eco1-final`, `eco1-views` | Release 1.2's ECO on release 1.1's final database (synthesis of the patched RTL, the netlist comparison, the mapping onto spares, the routing of the touched nets, GDS) and its views, in `build/ebro_dwb_eco1/` |
-| `make eco1-slack` | Setup and hold slack of the ten changed registers at SS, TT and FF, before and after the ECO |
-| `make eco1-diff-bad` | The netlist comparison on two equal netlists, which it must fail |
+| `make signoff` | Every stage from a clean build folder to the GDS and views, the whole `signoff run` of `signoff/ebro_dwb.toml`, then the project's own checks on the final database |
+| `make metal-eco-final ECO=eco/NAME`, `metal-eco-views` | A metal-only change on the final database (synthesis of the changed sources, the netlist comparison, the mapping onto spares, the routing of the touched nets, GDS) and its views, in `build/ebro_dwb_NAME/` (`doc/integration.rst`, section Metal-only changes) |
+| `make metal-eco-slack ECO=eco/NAME` | Setup and hold slack of the changed registers at SS, TT and FF, before and after the change |
+| `make metal-eco-diff-bad` (or `eco1-diff-bad`) | The netlist comparison on two equal netlists, which it must fail |
 | `make checks`, `make checks-bad` | The project's own checks (reset, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
 | `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
 | `make clock-branches` | The same difference traced up the tree: its spread within groups of registers that share a net, the branch nets' extracted capacitance against their Steiner length, and a fit of every clock net's capacitance to length and pin count |
@@ -183,5 +182,5 @@ Other targets:
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `handoff/` | The committed hand-off views of release 1.2 (LEF, SS and FF Liberty, pin order), written by `make eco1-views`, and release 1.1's in `release_1.1/` |
-| `eco/` | Release 1.2's patches to the sources and its ECO scripts on release 1.1's database |
+| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now release 1.2's |
+| `eco/` | The scripts and make stages of a metal-only change on spare cells |
