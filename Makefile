@@ -208,3 +208,4 @@ ci-rtl-checks: check-reset-x check-latency
 include checks.mk
 include views.mk
 include eco/eco.mk
+include power.mk

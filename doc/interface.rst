@@ -265,10 +265,9 @@ weights follow from these registers is given in the specification, section Zone 
 The active frame fields (width_tiles, height_tiles, eye_x, eye_y) come from the FRAME
 header only. After reset they are 1, 1, 0 and 0.
 
-AXI_ATTR resets to 0x0C23 from release 1.2 on, and to 0 in release 1.1. Release 1.2 is a
-metal-only change on release 1.1's base layers, so its RTL is release 1.1's with the patch
-in ``eco/eco1`` applied. ``rtl/`` holds the reset value 0 until a base-layer revision takes
-the patch in. A REG_WRITE still sets all eleven bits, 0 included.
+AXI_ATTR resets to 0x0C23 from release 1.2 on, and to 0 in release 1.1. Release 1.2 made
+the change in metal on release 1.1's base layers, and from release 1.3 on it stands in the
+RTL. A REG_WRITE still sets all eleven bits, 0 included.
 
 .. list-table:: AXI_ATTR after reset
    :header-rows: 1

@@ -544,15 +544,12 @@ invalid. The enable of every clock gate includes ``rst``, so registers behind a 
 the reset too. ``cmd_ready`` and ``pix_valid`` are low in every cycle in which ``rst`` is
 high.
 
-In release 1.2 both copies of AXI_ATTR, shadow and active, reset to 0x0C23 (arcache 0011,
-arprot 010, arqos 1100), so a frame that starts before software writes AXI_ATTR reads
+From release 1.2 on, both copies of AXI_ATTR, shadow and active, reset to 0x0C23 (arcache
+0011, arprot 010, arqos 1100), so a frame that starts before software writes AXI_ATTR reads
 non-secure and at display priority. The interface specification, section Registers, gives
-the reason. Release 1.1 resets them to 0. Release 1.2 is a metal-only change on release
-1.1's spare cells, so ``rtl/`` holds the value 0 until a base-layer revision takes in the
-patch from ``eco/eco1``. make applies that patch, with those of the reference model and
-the testbench, to a copy in ``build/eco1`` (``make eco1-source``), and release 1.2 is
-signed off on that copy. Five bits of each copy reset to 1, and for each of these ten
-registers the change is an OR of its next state with ``rst``.
+the reason. Release 1.1 resets them to 0. Release 1.2 made the change in metal on release
+1.1's spare cells, and release 1.3 carries it in ``rtl/``. Five bits of each copy reset to
+1, and for each of these ten registers the change is an OR of its next state with ``rst``.
 
 The AXI handshakes ``m_axi_arvalid`` and ``m_axi_rready`` are ANDed with ``rst_async_n &
 ~rst``. They fall with ``rst_n`` at once and stay low until both resets have ended,

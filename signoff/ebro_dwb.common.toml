@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.1 and its metal-only ECO share
+# Sign-off settings shared by every configuration of the block
 
 # About 90,000 cells after the tree and repair: the tools get four times their usual time
 patience = 4
