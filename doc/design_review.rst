@@ -6,9 +6,10 @@ The plan was read against the targets and requirements of the specification befo
 work began. Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were kept. Rows 1 to 11
 come from the first reading. Rows a to d come from a second reading of the revised plan. No
-target was eased.
+target was eased. Rows e to i were found in the routed layouts of releases 1.0 to 1.2, and
+release 1.3, the first base-layer revision after them, takes their fixes.
 
-The table records faults found by reading. Each fix is part of the specification. The last
+The table records faults found by reading and measurement. Each fix is part of the specification. The last
 column names the test or run that covers the fault, and whether it passes is stated in the
 README, not here.
 
@@ -134,6 +135,41 @@ README, not here.
      - Serious
      - The error state is sampled at the bank arbiter's grant
      - Run frames
+   * - e
+     - The tree builder gave every gated net an H-tree of its own, with a BUFx12 at each
+       branch point even where the net spans a few microns, and timed the clock gates with
+       a chain of 45 BUFx12 delay buffers. These 659 buffers drew 1.9 mW of release 1.2's
+       21.7 mW of standard-cell power (run 12)
+     - Moderate
+     - The branch and delay buffers start at BUFx4 and are sized up only where the slew
+       target needs it, and the tree builder adds no dummy loads
+     - Sign-off goal on standard-cell power, run 13
+   * - f
+     - The ``clk`` pin presented 14.4 fF at SS, against 8.7 fF in release 1.0, because the
+       port's wire ran about 90 um to the tree's first buffer above the bank field
+     - Minor
+     - A BUFx4 beside the pin drives the tree's top, so the pin carries one input and a
+       short wire
+     - The Liberty model's pin capacitance, held by sign-off's ``rebuilt``
+   * - g
+     - Free-tree branch nets that cross a bank sideways can use only M6 there, read up to
+       1.8 times the fitted wire capacitance and clocked their registers up to 7 ps late,
+       so the free half's routed arrivals spread by 8.8 ps against the estimate (run 10)
+     - Moderate
+     - Branch buffers that would reach across a bank stand in the rows above the bank field
+     - ``make clock-compare``, run 13
+   * - h
+     - With bank leads of 80, 70, 80 and 90 ps, bank 1's read stage kept 5.2 ps of setup
+       before the ECO while its address stage kept 64.6 ps (run 10)
+     - Moderate
+     - Leads of 75, 100, 90 and 120 ps, checked on the routed slacks of each release
+     - ``make bank-slacks``, sign-off slack, run 13
+   * - i
+     - Hold repair with BUFx2 left 4,029 hold buffers in release 1.2, 5% of its cells
+     - Minor
+     - Hold repair may use the kit's HB hold cells, which give 50 ps at SS for 1.4 times
+       a BUFx2's area
+     - Sign-off goal on placed cells, run 13
 
 
 Open points
