@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10, 11 and 12, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10, 11, 12 and 13, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
@@ -10,7 +10,8 @@ on that build at ``74333b9``, for its record check. Run 10's sign-off passed tha
 with the same figures. The rows of ``ebro_dwb_eco1`` are release 1.2's, from run 11, written
 by ``signoff run signoff/ebro_dwb_eco1.toml --record`` on run 11's build at ``64597bd``.
 The same run with ``--record`` on run 12's build, the release run, wrote them again
-byte-equal.
+byte-equal. The rows of ``ebro_dwb`` are now run 13's, written by ``signoff run
+signoff/ebro_dwb.toml --record`` on its build.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,11 @@ byte-equal.
      - 0
      - 0
      - 11,292
+   * - 13
+     - Release 1.3's base-layer revision at ``0d96791``: release 1.2's function in the RTL, new clock tree, HB hold cells; ``SIGNOFF FAIL`` on clock-pin slew (8 pins), the power goal (20.62 of 19.49 mW) and the setup guard
+     - +1.4
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 11,163

@@ -10,12 +10,41 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows release 1.2's routed design (run 11), which differs from release 1.1's
-only in a few wires on M2 to M4 near the command decoder. The four tile-cache banks stand on the south
-edge behind the read-data pins, the vertex buffers sit in the north-west corner and the
-staging buffers in the north-east corner.
+The picture shows run 13's routed design, the first build of release 1.3. The four
+tile-cache banks stand on the south edge behind the read-data pins, the vertex buffers sit
+in the north-west corner and the staging buffers in the north-east corner.
 
 ## Status
+
+**Release 1.3** is a base-layer revision, and it is not signed off. It keeps release 1.2's
+outline, pins and function and rebuilds every layer below the top metal. Release 1.2's
+AXI_ATTR reset now stands in `rtl/`, the testbench, the model and the cases, and the bench's
+twelve runs, coverage and the mutant bars pass on `rtl/` itself. The clock port drives its
+own BUFx4 beside the pin, tree buffers stay out of the bank field where their nets would
+cross a bank, the gated trees' branch buffers and the clock gates' delay chain are sized
+from BUFx4, hold repair may use the kit's HB hold cells, and the bank leads follow the
+routed bank slacks. The ECO stage now repairs setup to a 6 ps margin.
+
+Run 13 is the flow of commit `0d96791` on an empty build folder
+(`runs/13_release_1_3_revision.rst`). Its sign-off passed 27 checks and failed three items:
+
+| Item | Limit or goal | Run 13 | Release 1.2 (run 12) | Cause and fix |
+|---|---|---|---|---|
+| Clock-pin slew at TT | <= 60 ps | 112.0 ps on 8 pins | 48.1 ps | One gated tree buffer drove nine registers across bank 2. Such buffers now stand beside their registers |
+| Setup at SS after power recovery | >= +5 ps | +1.4 ps | +6.6 ps | Bank 0's read stage. The leads move 30 ps to it, and the ECO repairs to a 6 ps margin |
+| Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.622 mW (-4.8%) | 21.654 mW | On the pending list (`signoff/pending`). Four more levers were tried and dropped |
+
+Hold is +9.9, +12.4 and +7.4 ps at SS, TT and FF. Placed cells fell from 84,238 to 82,990
+and cell area from 11,292 to 11,163 um2. The `clk` pin now presents 1.47 fF at SS (14.4 fF
+in release 1.2). The free half of the clock tree meets its estimate with a spread of 3.6 ps
+(8.8 ps in release 1.1). Leakage at SS, 100 C with the workload's activity fell from 2.12 to
+2.09 mW. Every own check passed on run 13's final database.
+
+The release commit sets the bank leads to 105, 125, 110 and 125 ps from run 13's routed
+bank slacks, and moves the register drivers off the banks. Neither has been routed yet.
+Release 1.3 is signed off only when `make signoff` from a clean checkout of its release
+commit gives `SIGNOFF OPEN` with only the power row pending (or `SIGNOFF PASS`) and every own
+check passes. `signoff run --release` cannot pass while the power goal is open.
 
 **Release 1.2** is a metal-only change on release 1.1's base layers: both copies of
 AXI_ATTR reset to 0x0C23 instead of 0 (`doc/interface.rst`, section Registers). It is made
@@ -47,7 +76,7 @@ the project's own checks passed, and `signoff run --release` on its build passed
 its database from release 1.2's commit with the same sign-off figures.
 
 The figures below are release 1.2's, from run 11's sign-off, which run 12 repeated exactly,
-unless a row says otherwise. Where they differ from release 1.1's (run 10), the row gives both.
+unless a row says otherwise. Release 1.3's are above. Where they differ from release 1.1's (run 10), the row gives both.
 
 **Release 1.0** (commit `1c4f95c`, run 08) is the previous release and is signed off. It
 builds from that commit with `make signoff`.
@@ -96,21 +125,8 @@ run 11's, and the decap figures run 10's. Short excerpts of the reports are in
 
 Open findings that fail no check:
 
-- The tree stage's estimate meets the routed clock within 5 ps on both halves of the tree
-  (run 10: free half -5.0 ps, gated half +1.5 ps, against -25.5 and -2.3 in release 1.0),
-  but the free half's spread is 8.8 ps (4.6 in release 1.0). Run 10's trace puts it in the
-  branch nets that cross a bank sideways, which read up to 1.8 times the fitted wire
-  capacitance, and not in the leaves; the leaf nets that read three to five times their
-  length estimate carry a per-pin access capacitance that a length-only estimate leaves out.
-  No fix was tried.
-- The bank clock leads were not changed in release 1.1. Run 10's routed slacks before the
-  ECO call for 75, 100, 90 and 120 ps in place of 80, 70, 80 and 90 (bank 1's P5 has 5.2 ps
-  against 64.6 ps on its P4).
-  A trial of those leads to detailed routing (run 10L, not signed off) kept every bank at
-  31 ps or more of setup on both sides before the ECO, and moved the design's worst setup
-  before the ECO from +5.2 to +14.0 ps, now off the banks. A new tree moves the base
-  layers, so the leads are not part of the metal-only release 1.2. They wait for the next
-  base-layer revision, which will also take release 1.2's patch into `rtl/`.
+- Release 1.1's free-half clock spread (8.8 ps) and its bank leads are answered in release
+  1.3 (run 13: 3.6 ps, and leads from run 13's own routed slacks).
 - In release 1.2 the two shadow AXI_ATTR bits whose spares are 44 um away
   (`shadow_arcache_r[1]`, `shadow_arqos_r[3]`) lost about 360 ps of setup slack at SS in the
   flow's timing, and keep 163 ps. The ten changed registers all gained hold margin.
@@ -126,10 +142,10 @@ Open findings that fail no check:
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east, and `make signoff` builds them before its sign-off run, whose
-`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` still holds
-release 1.2's LEF, both Liberty models and pin order file, byte-equal to runs 11 and 12,
-until release 1.3's replace them, so `rebuilt` fails on release 1.3's build until then.
-Release 1.2's LEF and pin order equal release 1.1's. The Liberty models rest on the
+`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 13's
+LEF, both Liberty models and pin order file, the first build of release 1.3. Its LEF pin
+sections and pin order are byte-equal to release 1.2's, whose views build from commit
+`4645b02`. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
 
 ## Using it
@@ -164,6 +180,8 @@ Other targets:
 | `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
 | `make clock-branches` | The same difference traced up the tree: its spread within groups of registers that share a net, the branch nets' extracted capacitance against their Steiner length, and a fit of every clock net's capacitance to length and pin count |
 | `make bank-slacks` | Each SRAM's routed setup and hold slack on its input and output side, its clock lead and the delay cells on its branch, before the ECO |
+| `make power-table SIGNOFF_OUT=build/signoff/ebro_dwb` | Sign-off's standard-cell power split by class (clock tree, register clock pins, hold, repair and port buffers, datapath by unit, spares), failing unless the classes add up; `make power-table-bad` shows it refusing damaged tables |
+| `make leakage-ss`, `leakage-tt` | Power and leakage of the final database at SS (100 C) or TT in the flow's own timing, with the sign-off run's per-pin workload activity |
 | `make decap-report` | Decap and filler cells in the final database, with the decap capacitance and leakage at TT from `flow/ebro_dwb/decap_cells.csv` |
 | `python3 scripts/decap_table.py` | Regenerates `flow/ebro_dwb/decap_cells.csv` from the kit's transistor netlists in ngspice |
 | `python3 model/make_cases.py` | Regenerates the test cases in `tests/cases/` from the reference model |
@@ -182,5 +200,5 @@ Other targets:
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now release 1.2's |
+| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now run 13's |
 | `eco/` | The scripts and make stages of a metal-only change on spare cells |
