@@ -608,8 +608,9 @@ SRAM views.
 
 The tile-cache banks are clocked early against the register tree, by 60 ps at first and
 then by the amount that routed timing asks for. The routed P4 and P5 slacks of run 06 set
-the leads of banks 0 to 3 to 80, 70, 80 and 90 ps, and those of run 10 set them to 75, 100,
-90 and 120 ps from release 1.3 on. The lead gives the SRAM read stage more time and covers
+the leads of banks 0 to 3 to 80, 70, 80 and 90 ps, and those of run 10 to 75, 100, 90 and
+120 ps. Release 1.3 takes 105, 125, 110 and 125 ps from run 13's routed slacks, which left
+the read stage (P5) the short side of every bank. The lead gives the SRAM read stage more time and covers
 the 50 ps hold at the macro inputs. The SRAM clock pins are taken off the tree before it is
 built and hung on their planned branch afterwards. Each macro's clock is gated on its chip
 enable. The staging and vertex buffers are idle in over 97% of cycles, and the macros'
@@ -619,7 +620,8 @@ clock.
 The ``clk`` port drives a single BUFx4 beside its pin, so the pin's load is one buffer input
 and a short wire, and that buffer drives the tree's top in the rows above the bank field.
 Branch buffers of the free tree that would reach across a bank stand above the field too,
-so no clock net crosses a bank sideways below its top edge. The branch buffers of the gated
+and a tree buffer that drives registers on one side of a bank stands beside them, so no
+clock net crosses a bank sideways below its top edge. The branch buffers of the gated
 trees and the chain that times the clock gates start at BUFx4 and are sized up only where
 the 75 ps slew target at SS needs it.
 
