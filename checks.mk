@@ -21,14 +21,19 @@ CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
         checks-bad check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
         check-scan-shift-bad check-spares-bad
 
-# Every check runs even when an earlier one fails, and the target fails if any did
+# Every check runs even when an earlier one fails, and the target fails if any did. A check
+# that ends OPEN has misses that are all on the pending list, and is counted apart.
 checks:
-	@failed=""; \
+	@mkdir -p $(CHECKS_BUILD)
+	@failed=""; open=""; \
 	for check in check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
 	        check-spares; do \
-	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	    $(CHECKS_MAKE) $$check > $(CHECKS_BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    cat $(CHECKS_BUILD)/$$check.log; \
+	    if grep -q "^OPEN " $(CHECKS_BUILD)/$$check.log; then open="$$open $$check"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "checks passed, open on the pending list:$$open"; exit 0; fi; \
 	echo "checks passed"
 
 check-reset-x:
@@ -110,8 +115,12 @@ stage_balance_bad = python3 scripts/check_stage_balance.py $(CHECKS_DB) --extra-
 check-stage-balance-bad: $(CHECKS_DB)
 	$(call expect_failure,$(stage_balance_bad),stage_balance_bad,^P6 .*under the floor)
 
+# A register without a reset over the limit, and a lerp fraction with a reset over it
+fanout_bad = python3 scripts/check_fanout.py $(CHECK_CASES)/$(1).v --control $(2) --pending /dev/null
+
 check-fanout-bad:
-	$(call expect_failure,python3 scripts/check_fanout.py $(CHECK_CASES)/fanout_over.v,fanout_over,drives 26 sinks)
+	$(call expect_failure,$(call fanout_bad,fanout_over,$(CHECK_CASES)/fanout_over_control.txt),fanout_over,drives 26 sinks .data_r)
+	$(call expect_failure,$(call fanout_bad,fanout_reset_over,/dev/null),fanout_reset_over,drives 26 sinks .u_lerp.fraction_r)
 
 check-slvt-bad:
 	$(call expect_failure,python3 scripts/check_slvt.py $(CHECK_CASES)/slvt_over.v,slvt_over,37.5% SLVT)

@@ -1,5 +1,6 @@
 // A datapath register whose value reaches 26 gate inputs, half of them behind a buffer and an
-// inverter, so the fanout check must fail. The control register beside it is listed but not judged.
+// inverter, so the fanout check must fail. The case's control list names the valid register
+// beside it, which is then listed but not judged.
 module fanout_over (clk, select, data, valid, result);
   input clk;
   input select;
