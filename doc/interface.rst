@@ -382,10 +382,10 @@ has bits 60 and 61 set on its first beat and bit 62 on its last.
 The error bit is set for every beat of a frame whose FRAME packet was illegal or was
 preceded by an error that flags the next frame. It is set for the 128 beats of a tile that
 cannot be cached, whose pixel bits [59:0] are then 0. After an AXI error response during a
-frame, every beat whose pixels use data from that response is flagged, and from the first
-flagged beat on every later beat of the frame is flagged. Some earlier beats can be
-flagged as well, depending on timing. The exact value of each beat is given by the
-specification, section Arithmetic.
+frame, every beat whose pixels use data of a read that returned an error on any of its
+beats is flagged, and from the first flagged beat on every later beat of the frame is
+flagged. Some earlier beats can be flagged as well, depending on timing. The exact value of
+each beat is given by the specification, section Arithmetic.
 
 ``pix_valid`` can be low between any two beats. The receiver can hold ``pix_ready`` low
 for any time, and the block stops without losing or repeating a beat.
@@ -422,13 +422,14 @@ no burst crosses a 4 KB boundary. Software keeps both tables inside the 40-bit a
 space.
 
 Mesh reads start a few cycles after the frame starts, once the four zones are known. For
-each mesh row r from 0 to NR - 1, staging buffer 0 (zones z00, z01) and then staging
-buffer 1 (z10, z11), and each segment s of 16 vertices, the block requests one burst for
-z00 (or z10) and then one for z01 (or z11). A burst pair is requested only when the merge
-buffer is free, and a row only when the block holds at most one other row that the blender
-has not finished. Tile reads are requested one per allocated cache slot, in allocation
-order. When both kinds wait, the mesh request goes first. At most 2 mesh bursts and 16
-tile bursts are open at once.
+each mesh row r from 0 to NR - 1, staging buffer 0 (zones z00, z01) and then staging buffer
+1 (z10, z11), and each segment s of 16 vertices, the block requests one burst for z00 (or
+z10) and then one for z01 (or z11). Within a row, every segment of staging buffer 0 is
+requested before the first segment of staging buffer 1. A burst pair is requested only when
+the merge buffer is free, and a row only when the block holds at most one other row that
+the blender has not finished. Tile reads are requested one per allocated cache slot, in
+allocation order. When both kinds wait, the mesh request goes first. At most 2 mesh bursts
+and 16 tile bursts are open at once.
 
 Memory layout
 -------------

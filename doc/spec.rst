@@ -10,10 +10,11 @@ the four calibration zones of the eyebox nearest to the measured eye position. T
 carries two instances, one per eye, and each drives a 3,840 x 3,840 microdisplay at 90 Hz.
 
 The display needs 3,840 x 3,840 x 90 = 1.327 Gpixel/s, which at 1.125 GHz is 1.18 pixels
-per cycle averaged over a frame. The block produces two pixels per cycle between tile
-fills (2.25 Gpixel/s). With the fills of a typical tile counted it sustains about 1.6
-pixels per cycle, which leaves about 35% in hand for the read latency and for tiles that
-need more fills.
+per cycle averaged over a frame. The block produces two pixels per cycle between tile fills
+(2.25 Gpixel/s) while each pair fits one read window, as every pair does whose two source
+positions are at most one pixel apart. A split pair takes a second bank cycle. With the
+fills of a typical tile counted it sustains about 1.6 pixels per cycle, which leaves about
+35% in hand for the read latency and for tiles that need more fills.
 
 The block is one flat hard macro in ASAP7 with one clock. The level, its top module and
 its sign-off configuration are all named ``ebro_dwb``. We keep it flat because a flat run
@@ -499,6 +500,9 @@ tile is then fetched about twice per frame, about 10.6 GB/s of reads per instanc
 display rate. An identity mesh needs one source tile per output tile and runs at 2 x 128 /
 144 = 1.78 pixels per cycle.
 
+The sustained rate is stated for the workload mesh. A mesh that minifies is slower, by one
+bank cycle for each split pair.
+
 
 Configuration and frames
 ========================
@@ -636,6 +640,9 @@ by at most one flop. Scan flops replace the functional flops after synthesis, an
 chains are stitched in placement order. The scan ports stand in the RTL with ``scan_out``
 tied low until stitching. Only the two synchronizer flops stay outside the chains. The two
 reset stage flops are ordinary scan flops. In shift mode ``rst_n`` is held high.
+
+Mode shift may be entered in any state. It leaves the functional state undefined, so a
+reset must follow before mode func.
 
 Clock gating
 ------------
@@ -1056,15 +1063,18 @@ period is taken outside the block in each direction.
 Fanout
 ------
 
-No datapath register drives more than 24 sinks. The lerp-fraction and bank-select
-registers need clones. Each bit of a lane's ``ax``, for example, feeds the partial
-products of six horizontal filter lerps of 12 bits, about 72 gate inputs, so it is held in
-six registers, one for each lerp. Clones are chosen on the synthesized netlist by the logic
-that they feed, so that no copy drives more than 24 sinks, and they pass equivalence. The
-crossbar's tap selects are split by row and column slice, the fractions by lerp and the
-blender's selects by operand bits. On the placed design of run 06 most sinks lie nearer
-their own copy than any other copy of the same bit, and on its routed design every path
-through a copy meets setup at SS (record ``runs/clones_placed.rst``).
+No datapath register drives more than 24 sinks. A datapath register is one that feeds
+arithmetic or selects its data (lerp fractions, and bank, tap and blender operand selects),
+with or without a reset. Valid bits, state machines and the pointers of queues, FIFOs and
+buffers are control state. The lerp-fraction and bank-select registers need clones. Each
+bit of a lane's ``ax``, for example, feeds the partial products of six horizontal filter
+lerps of 12 bits, about 72 gate inputs, so it is held in six registers, one for each lerp.
+Clones are chosen on the synthesized netlist by the logic that they feed, so that no copy
+drives more than 24 sinks, and they pass equivalence. The crossbar's tap selects are split
+by row and column slice, the fractions by lerp and the blender's selects by operand bits.
+On the placed design of run 06 most sinks lie nearer their own copy than any other copy of
+the same bit, and on its routed design every path through a copy meets setup at SS (record
+``runs/clones_placed.rst``).
 
 
 Sizes and margins
@@ -1080,7 +1090,7 @@ Sizes and margins
      - Margin
    * - Pixel rate (pixels per cycle)
      - 1.18
-     - about 1.6 sustained, 2 peak
+     - about 1.6 sustained, 2 peak for pairs that fit one window
      - about 35%
    * - Pipeline latency (cycles)
      - at most 22
@@ -1139,7 +1149,8 @@ place where the active copy's reset value can be seen.
    * - Run
      - What it exercises
    * - workload
-     - Sustained full-width frames with a distorted mesh and vignetting gains, 300 ns
+     - A 24 x 8 tile frame with a barrel mesh blended from nine zones (local scales from
+       about 0.9 at the centre to about 1.2 in the corners) and vignetting gains, 300 ns
        memory latency. Reports ``pixels_per_cycle``, which must reach 1.18, and the
        activity for power
    * - identity

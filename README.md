@@ -90,7 +90,7 @@ a reason from a report, a review finding or a failing test, given in its commit.
 | Setup at SS, 889 ps with OCV | slack >= 0 | +6.6 ps (tile-cache bank 1 read data into P5) | 11, sign-off slack | met |
 | Hold at SS, TT, FF | slack >= 0 | +16.6, +13.6, +6.4 ps (release 1.1: +16.6, +13.7, +6.4) | 11, sign-off slack | met |
 | Shift mode at 100 MHz | slack >= 0 | setup +5.53 ns, hold as func | 11, sign-off slack | met |
-| Throughput, sustained workload, 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 11, bench | met |
+| Throughput, workload frame (24 x 8 tiles, barrel mesh), 300 ns read latency | >= 1.18 pixels/cycle | 1.62 | 11, bench | met |
 | Latency, pixel issue to pixel out | <= 22 cycles | 8 to 13 | 11, own check | met |
 | Cells | about 50,000 | 73,905 synthesized at `BLEND_MULTIPLIERS` = 5 (74,694 from release 1.2's patched RTL), 84,238 placed with 1,140 spares | 10, 11 | planned size corrected in the specification |
 | Outline | 1.6:1, long edge south | 246.672 x 154.980 um die, core 244.512 x 152.820 um | 10, sign-off goals | met, fixed at RTL freeze |
