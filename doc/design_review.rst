@@ -170,6 +170,14 @@ README, not here.
      - Hold repair may use the kit's HB hold cells, which give 50 ps at SS for 1.4 times
        a BUFx2's area
      - Sign-off goal on placed cells, run 13
+   * - j
+     - A free-tree branch in the channel between banks 1 and 3 fed a branch that had been
+       lifted above the field, so its path ran down and back up, and the port registers on
+       that branch's 13 leaves came up to 54 ps after the mean arrival at FF, over the port
+       skew limit of 44.45 ps (run 14)
+     - Moderate
+     - A free-tree branch that feeds a lifted branch is lifted too
+     - Tree-stage estimate on run 14's placement, sign-off clocks once routed
 
 
 Open points

@@ -624,8 +624,9 @@ clock.
 The ``clk`` port drives a single BUFx4 beside its pin, so the pin's load is one buffer input
 and a short wire, and that buffer drives the tree's top in the rows above the bank field.
 Branch buffers of the free tree that would reach across a bank stand above the field too,
-and a tree buffer that drives registers on one side of a bank stands beside them, so no
-clock net crosses a bank sideways below its top edge. The branch buffers of the gated
+and so does every free-tree branch that feeds one of them, so that no path runs down into
+a channel and back up. A tree buffer that drives registers on one side of a bank stands
+beside them, so no clock net crosses a bank sideways below its top edge. The branch buffers of the gated
 trees and the chain that times the clock gates start at BUFx4 and are sized up only where
 the 75 ps slew target at SS needs it.
 
