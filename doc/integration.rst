@@ -8,9 +8,10 @@ was fixed at RTL freeze from the synthesized area: a core of 244.512 x 152.820 u
 of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal pins are on
 the south edge, and the block uses M1 to M7.
 
-The views in ``handoff/`` are those of run 13, the first build of release 1.3, a
-base-layer revision with release 1.2's function (section Release 1.3 below). Release 1.3 is
-not signed off yet, and a later build of its release commit will replace these views.
+The views in ``handoff/`` are those of run 14, the build of release 1.3's commit
+``dc6ec35``, a base-layer revision with release 1.2's function (section Release 1.3 below).
+Release 1.3 is not signed off yet, since run 14 failed sign-off's port register skew, and a
+later build will replace these views.
 Release 1.2 (commit ``4645b02``) is the current signed-off release, a metal-only change on
 release 1.1's base layers in which AXI_ATTR resets to 0x0C23, and earlier releases build
 their views from their own commits. The clock figures below come from the views that
@@ -194,7 +195,7 @@ insertion delay, which brings it to the block's registers together with the top'
 In releases 1.1 and 1.2 the ``clk`` pin presents 14.4 fF at SS (8.7 fF in release 1.0),
 because the port's wire runs about 90 um north to the tree's first buffer above the bank
 field. In release 1.3 the pin drives one BUFx4 beside it and presents 1.47 fF at SS and
-1.70 fF at FF (run 13's Liberty models).
+1.70 fF at FF (run 14's Liberty models).
 
 The mean is printed in the log of each model's session, and the minimum and maximum are
 the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising edge. With
@@ -349,33 +350,34 @@ Release 1.3
 Release 1.3 rebuilds every layer below the top metal with release 1.2's function, outline
 and pins. The LEF's pin sections are byte-equal to release 1.2's, and the pin order file is
 unchanged. The LEF's blanket obstruction on each of its eleven layers now ends at
-y = 153.923 um instead of 153.959 um. The top sees these changes in run 13's views:
+y = 153.923 um instead of 153.959 um. The top sees these changes in run 14's views:
 
-.. list-table:: Liberty models, release 1.2 against run 13 (ps unless stated)
+.. list-table:: Liberty models, release 1.2 against run 14 (ps unless stated)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.2, SS / FF
-     - Run 13, SS / FF
+     - Run 14, SS / FF
    * - ``clk`` pin capacitance (fF)
      - 14.39 / 14.62
      - 1.47 / 1.70
    * - Clock tree path, min to max
      - 296.2 to 451.1 / 182.2 to 287.1
-     - 319.9 to 504.9 / 195.9 to 304.4
+     - 327.0 to 522.9 / 194.4 to 331.6
    * - Clock to output, range
      - 541.7 to 957.2 / 319.9 to 529.4
-     - 568.1 to 977.9 / 328.4 to 547.6
+     - 575.4 to 1068.3 / 328.0 to 614.9
    * - Input hold arcs, range
      - 244.6 to 300.7 / 147.3 to 191.7
-     - 176.8 to 331.2 / 132.4 to 207.0
+     - 197.0 to 355.3 / 135.8 to 211.9
 
-The clock arrives about 25 ps later inside the block, because the port buffer and the
-smaller branch buffers add delay. The block drew 45.2 mW on the workload in run 13, 20.6 mW
-of it in standard cells, against 46.2 and 21.7 mW in release 1.2. The macros' share is
-unchanged. The release commit changes the bank leads and the clock tree again, so the
-signed-off views will differ from run 13's by a few ps.
+The mean clock arrival at the registers is 465.8 ps at SS in run 14, against 424.3 ps in
+release 1.2, because the port buffer, the smaller branch buffers and the longer bank leads
+add delay. The block drew 45.3 mW on the workload in run 14, 20.7 mW of it in standard
+cells, against 46.2 and 21.7 mW in release 1.2. The macros' share is unchanged. The commit
+after run 14 changes the free tree's branch placement, so the signed-off views will differ
+from run 14's.
 
 
 Metal-only changes

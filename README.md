@@ -10,7 +10,7 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows run 13's routed design, the first build of release 1.3. The four
+The picture shows run 14's routed design, release 1.3's signing run. The four
 tile-cache banks stand on the south edge behind the read-data pins, the vertex buffers sit
 in the north-west corner and the staging buffers in the north-east corner.
 
@@ -23,25 +23,33 @@ twelve runs, coverage and the mutant bars pass on `rtl/` itself. The clock port 
 own BUFx4 beside the pin, tree buffers stay out of the bank field where their nets would
 cross a bank, the gated trees' branch buffers and the clock gates' delay chain are sized
 from BUFx4, hold repair may use the kit's HB hold cells, and the bank leads follow the
-routed bank slacks. The ECO stage now repairs setup to a 6 ps margin.
+routed bank slacks. The ECO stage repairs setup to a 6 ps margin. The pair counter's low
+bits have 14 copies, one for each mesh x-fraction copy, and the fanout check judges every
+register by what it drives (`runs/14_release_1_3_signing.rst`).
 
-Run 13 is the flow of commit `0d96791` on an empty build folder
-(`runs/13_release_1_3_revision.rst`). Its sign-off passed 27 checks and failed three items:
+Run 14 is `make signoff` from a clean checkout of `dc6ec35` with an empty build folder
+(3 h 01 min). Its sign-off passed 27 checks and failed one, with the power goal open:
 
-| Item | Limit or goal | Run 13 | Release 1.2 (run 12) | Cause and fix |
-|---|---|---|---|---|
-| Clock-pin slew at TT | <= 60 ps | 112.0 ps on 8 pins | 48.1 ps | One gated tree buffer drove nine registers across bank 2. Such buffers now stand beside their registers |
-| Setup at SS after power recovery | >= +5 ps | +1.4 ps | +6.6 ps | Bank 0's read stage. The leads move 30 ps to it, and the ECO repairs to a 6 ps margin |
-| Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.622 mW (-4.8%) | 21.654 mW | On the pending list (`signoff/pending`). Four more levers were tried and dropped |
+| Item | Limit or goal | Run 14 | Run 13 | Release 1.2 (run 12) | State |
+|---|---|---|---|---|---|
+| Port register skew | within 44.45 ps of the mean arrival | 56.3 ps at SS (2 registers), 48.3 at TT (34), 54.2 at FF (57) | 31.1 ps | 32.0 ps | failed |
+| Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.742 mW (-4.2%) | 20.622 mW | 21.654 mW | open, on `signoff/pending` |
+| Clock-pin slew at TT | <= 60 ps | 52.3 ps | 112.0 ps | 48.1 ps | met |
+| Setup at SS after power recovery | >= +5 ps | +11.9 ps | +1.4 ps | +6.6 ps | met |
+| Hold at SS, TT, FF | >= +5 ps | +9.9, +11.9, +8.7 ps | +9.9, +12.4, +7.4 ps | +16.6, +13.6, +6.4 ps | met |
+| Placed cells, cell area | <= 84,238, <= 11,291.72 um2 | 82,602, 11,169.1 um2 | 82,990, 11,162.6 | 84,238, 11,291.7 | met |
 
-Hold is +9.9, +12.4 and +7.4 ps at SS, TT and FF. Placed cells fell from 84,238 to 82,990
-and cell area from 11,292 to 11,163 um2. The `clk` pin now presents 1.47 fF at SS (14.4 fF
-in release 1.2). The free half of the clock tree meets its estimate with a spread of 3.6 ps
-(8.8 ps in release 1.1). Leakage at SS, 100 C with the workload's activity fell from 2.12 to
-2.09 mW. Every own check passed on run 13's final database.
+The late port registers hang on one free-tree branch that stood above the bank field while
+its parent stayed in a channel, so their clock ran down, back up and down again. Two
+AXI_ATTR output registers hang on a gated leaf that spans 100 um of the south edge. Commit
+`17fceaf` lifts every free-tree branch that feeds a lifted one as well. On run 14's
+placement the tree stage's estimate then puts the free tree's port registers within +6 ps of
+the mean. That change is not routed, and the two AXI_ATTR registers are not mended. Every
+own check passed on run 14's final database, the fanout check as OPEN: the zone scan index
+(260 sinks), the lerp axis (140) and a lerp step bit (41) of locked RTL are over 24 and
+stand on the pending list. The `clk` pin presents 1.47 fF at SS (14.4 fF in release 1.2).
+Leakage at SS, 100 C with the workload's activity is 2.05 mW (release 1.2: 2.12 mW).
 
-The release commit sets the bank leads to 105, 125, 110 and 125 ps from run 13's routed
-bank slacks, and moves the register drivers off the banks. Neither has been routed yet.
 Release 1.3 is signed off only when `make signoff` from a clean checkout of its release
 commit gives `SIGNOFF OPEN` with only the power row pending (or `SIGNOFF PASS`) and every own
 check passes. `signoff run --release` cannot pass while the power goal is open.
@@ -107,7 +115,7 @@ a reason from a report, a review finding or a failing test, given in its commit.
 | Clock-pin slew at TT | <= 60 ps | 48.1 ps | 11, sign-off clocks | met |
 | Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 11, sign-off electrical | met |
 | Stage balance at SS | every pixel stage 70% to 100% | all seven within | 11, own check | met |
-| Register fanout | <= 24 sinks per datapath register | worst 24 | 11, own check | met |
+| Register fanout | <= 24 sinks per datapath register, with or without a reset | in release 1.2 the pair counter (256 sinks) and three registers of locked RTL were over, unjudged; run 14: the pair counter is copied, and the zone scan index (260), lerp axis (140) and lerp step bit (41) stay over | 14, own check | open, on `signoff/pending` |
 | Netlist against RTL | equal | equiv and rtl pass against release 1.2's patched RTL | 11, sign-off | met |
 | Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um, 20 used by release 1.2 | 11, own check | met |
 | Metal-only change (release 1.2) | no cell added, removed, moved or resized, upper masks kept | 0 cells changed, 41 nets rerouted on M2 to M4, M5 to M9 and V4 upward unchanged | 11, sign-off frozen | met |
@@ -126,7 +134,8 @@ run 11's, and the decap figures run 10's. Short excerpts of the reports are in
 Open findings that fail no check:
 
 - Release 1.1's free-half clock spread (8.8 ps) and its bank leads are answered in release
-  1.3 (run 13: 3.6 ps, and leads from run 13's own routed slacks).
+  1.3 (run 14: 6.9 ps, run 13: 3.6 ps; with leads from run 13's routed slacks every bank of
+  run 14 kept at least 29 ps of setup on both sides before the ECO).
 - In release 1.2 the two shadow AXI_ATTR bits whose spares are 44 um away
   (`shadow_arcache_r[1]`, `shadow_arqos_r[3]`) lost about 360 ps of setup slack at SS in the
   flow's timing, and keep 163 ps. The ten changed registers all gained hold margin.
@@ -142,8 +151,8 @@ Open findings that fail no check:
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east, and `make signoff` builds them before its sign-off run, whose
-`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 13's
-LEF, both Liberty models and pin order file, the first build of release 1.3. Its LEF pin
+`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 14's
+LEF, both Liberty models and pin order file, release 1.3's signing run. Its LEF pin
 sections and pin order are byte-equal to release 1.2's, whose views build from commit
 `4645b02`. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
@@ -200,5 +209,5 @@ Other targets:
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now run 13's |
-| `eco/` | The scripts and make stages of a metal-only change on spare cells |
+| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now run 14's |
+| `eco/` | The scripts and make stages of a metal-only change on spare cells. Release 1.2's change on them runs at commit `4645b02`, which holds its patches; no change folder is in the tree now |
