@@ -178,8 +178,10 @@ The release commit now lifts every free-tree branch that feeds a lifted one. On 
 placed database the tree stage with that rule lifted two more buffers, and its estimate put
 the free tree's port registers within +6 ps of the mean register arrival (run 14's tree
 stage: +35 ps). Setup after the tree stage's repair was +0.06 ps (run 14: -3.0 ps) and hold
-+7.0 ps. The two AXI_ATTR registers stayed at +62 ps in that estimate, so the rule does
-not mend them. Neither has been routed.
++7.0 ps. Global route with its repair then read -8.1 ps of setup and -0.12 ns in all (run
+14: -0.3 ps), on the zone blender's ``y_term_r`` and pixel queue entries, and the trial
+stopped there, before detailed routing. The two AXI_ATTR registers stayed at +62 ps in the
+tree-stage estimate, so the rule does not mend them. Neither has been routed.
 
 Clock and banks
 ---------------
