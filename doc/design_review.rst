@@ -178,6 +178,14 @@ README, not here.
      - Moderate
      - A free-tree branch that feeds a lifted branch is lifted too
      - Tree-stage estimate on run 14's placement, sign-off clocks once routed
+   * - k
+     - Two AXI_ATTR output registers hung 30 um from a wire buffer of the tree builder's net
+       repair and 70 um from their gated leaf, so the regrouping of far registers passed
+       them, and they came 57 ps after the mean at SS (run 14)
+     - Moderate
+     - The regrouping measures a register's distance from its leaf buffer, behind any wire
+       buffers
+     - Tree-stage estimate on run 14's placement, sign-off clocks once routed
 
 
 Open points

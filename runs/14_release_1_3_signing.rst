@@ -181,7 +181,16 @@ stage: +35 ps). Setup after the tree stage's repair was +0.06 ps (run 14: -3.0 p
 +7.0 ps. Global route with its repair then read -8.1 ps of setup and -0.12 ns in all (run
 14: -0.3 ps), on the zone blender's ``y_term_r`` and pixel queue entries, and the trial
 stopped there, before detailed routing. The two AXI_ATTR registers stayed at +62 ps in the
-tree-stage estimate, so the rule does not mend them. Neither has been routed.
+tree-stage estimate, so the rule does not mend them.
+
+The tree stage's regrouping of far registers measured each register's distance from the
+driver of its own net, and for these two that was a wire buffer 30 um away. It now
+measures from the leaf buffer behind the wire buffers. With both changes the tree stage on
+run 14's placement moved 20 registers to a nearer leaf (run 14: 18), the two AXI_ATTR
+registers among them, and its estimate put every port register within -19 to +27 ps of the
+mean register arrival by the latest path and -8 to +29 ps by the earliest (run 14's tree
+stage: +50 ps, 34 registers over 40 ps). Timing after the tree stage's repair was the same
+as with the lifting rule alone. Neither change has been routed.
 
 Clock and banks
 ---------------

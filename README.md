@@ -44,8 +44,10 @@ its parent stayed in a channel, so their clock ran down, back up and down again.
 AXI_ATTR output registers hang on a gated leaf that spans 100 um of the south edge. Commit
 `17fceaf` lifts every free-tree branch that feeds a lifted one as well. On run 14's
 placement the tree stage's estimate then puts the free tree's port registers within +6 ps of
-the mean, and global route read -8.1 ps of setup after its repair (run 14: -0.3 ps). That
-change is not routed further, and the two AXI_ATTR registers are not mended. Every
+the mean, and global route read -8.1 ps of setup after its repair (run 14: -0.3 ps). The
+next commit measures the regrouping of far registers from the leaf buffer, so the two
+AXI_ATTR registers move to a nearer leaf, and the tree stage's estimate then puts every port
+register within +29 ps of the mean. Neither change is routed. Every
 own check passed on run 14's final database, the fanout check as OPEN: the zone scan index
 (260 sinks), the lerp axis (140) and a lerp step bit (41) of locked RTL are over 24 and
 stand on the pending list. The `clk` pin presents 1.47 fF at SS (14.4 fF in release 1.2).
