@@ -190,7 +190,9 @@ run 14's placement moved 20 registers to a nearer leaf (run 14: 18), the two AXI
 registers among them, and its estimate put every port register within -19 to +27 ps of the
 mean register arrival by the latest path and -8 to +29 ps by the earliest (run 14's tree
 stage: +50 ps, 34 registers over 40 ps). Timing after the tree stage's repair was the same
-as with the lifting rule alone. Neither change has been routed.
+as with the lifting rule alone. Global route with its repair then read -4.3 ps of setup and
+-0.05 ns in all, on entries of the pixel queue, and this trial also stopped before detailed
+routing. Neither change has been routed.
 
 Clock and banks
 ---------------

@@ -47,7 +47,8 @@ placement the tree stage's estimate then puts the free tree's port registers wit
 the mean, and global route read -8.1 ps of setup after its repair (run 14: -0.3 ps). The
 next commit measures the regrouping of far registers from the leaf buffer, so the two
 AXI_ATTR registers move to a nearer leaf, and the tree stage's estimate then puts every port
-register within +29 ps of the mean. Neither change is routed. Every
+register within +29 ps of the mean, with -4.3 ps of setup at global route. Neither change is
+routed. Every
 own check passed on run 14's final database, the fanout check as OPEN: the zone scan index
 (260 sinks), the lerp axis (140) and a lerp step bit (41) of locked RTL are over 24 and
 stand on the pending list. The `clk` pin presents 1.47 fF at SS (14.4 fF in release 1.2).
