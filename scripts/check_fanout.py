@@ -15,9 +15,10 @@ state, and so is the reset synchronizer, whose fanout is the reset tree. Control
 named in the control list (scripts/fanout_control.txt) with its kind, and every register
 that the list does not name is judged. A list row that names no register fails.
 
-Rows of the pending list keyed own:fanout:REGISTER (* allowed) name datapath registers that
-are known to be over the limit. When every register over the limit is on it, the result is
-OPEN, not PASS; a row that matches no register over the limit fails.
+Rows of the pending list keyed fanout.REGISTER (* allowed) name datapath registers that are
+known to be over the limit; the key has no colon, as the specification asks of the project's
+own checks. When every register over the limit is on it, the result is OPEN, not PASS; a row
+that matches no register over the limit fails.
 """
 
 import argparse
@@ -35,7 +36,7 @@ IGNORED_PINS = {"SI", "SE"}
 CELL_TYPE = re.compile(r"\$_\w+_$")
 BIT_INDEX = re.compile(r"(\[\d+\])+$")
 CONTROL_KINDS = {"valid", "state", "pointer"}
-PENDING_KEY = "own:fanout:"
+PENDING_KEY = "fanout."
 
 
 def fail(message):
