@@ -1073,6 +1073,10 @@ lerps of 12 bits, about 72 gate inputs, so it is held in six registers, one for 
 Clones are chosen on the synthesized netlist by the logic that they feed, so that no copy
 drives more than 24 sinks, and they pass equivalence. The crossbar's tap selects are split
 by row and column slice, the fractions by lerp and the blender's selects by operand bits.
+A sequence counter that selects data has copies that take the counter's next value, so
+that each copy equals the counter in every cycle: the zone blender's scan index has one for
+each bit position of the zone centres, and the descriptor builder's step has copies of its axis bit
+for the offset fields and of its low bits for the lerp operands.
 On the placed design of run 06 most sinks lie nearer their own copy than any other copy of
 the same bit, and on its routed design every path through a copy meets setup at SS (record
 ``runs/clones_placed.rst``).
