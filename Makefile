@@ -34,7 +34,7 @@ place_inputs     := $(BUILD_DIR)/2_floorplan.odb flow/lib/place.tcl flow/lib/sca
 cts_inputs       := $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(SETUP) $(SDC_FILES)
 route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FILES)
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
-                    flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
+                    flow/lib/port_clock.tcl flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
 eco_vt_inputs    := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/lib/eco_vt.tcl $(SETUP) $(SDC_FILES)
 final_inputs     := $(BUILD_DIR)/5_eco_vt.odb flow/lib/finish.tcl flow/lib/gds.tcl $(SETUP) $(SDC_FILES)
 
