@@ -35,7 +35,8 @@ cts_inputs       := $(BUILD_DIR)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clo
 route_inputs     := $(BUILD_DIR)/4_cts.odb flow/lib/route.tcl $(SETUP) $(SDC_FILES)
 eco_inputs       := $(BUILD_DIR)/5_route.odb flow/lib/extract.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl \
                     flow/lib/port_clock.tcl flow/lib/eco_route.tcl $(SETUP) $(SDC_FILES)
-eco_vt_inputs    := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/lib/eco_vt.tcl $(SETUP) $(SDC_FILES)
+eco_vt_inputs    := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef flow/lib/eco_setup_vt.tcl flow/lib/eco_vt.tcl \
+                    $(SETUP) $(SDC_FILES)
 final_inputs     := $(BUILD_DIR)/5_eco_vt.odb flow/lib/finish.tcl flow/lib/gds.tcl $(SETUP) $(SDC_FILES)
 
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -exit
@@ -95,8 +96,12 @@ $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.sha
 	$(call run_stage,5_eco,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
 	$(call run_stage,5_eco_route,$(OPENROAD) flow/lib/eco_route.tcl)
 
-# Threshold swap for the hold misses that the reroute leaves, with no wire changed
+# Threshold swaps for the setup misses, judged one corner a session, and for the hold
+# misses that the reroute leaves, with no wire changed
 $(BUILD_DIR)/5_eco_vt.odb: $(STAMPS)/eco_vt.sha
+	$(call run_stage,5_eco_setup_SS,env VT_CORNER=SS $(OPENROAD) flow/lib/eco_setup_vt.tcl)
+	$(call run_stage,5_eco_setup_FF,env VT_CORNER=FF $(OPENROAD) flow/lib/eco_setup_vt.tcl)
+	$(call run_stage,5_eco_setup_TT,env VT_CORNER=TT $(OPENROAD) flow/lib/eco_setup_vt.tcl)
 	$(call run_stage,5_eco_vt,$(OPENROAD) flow/lib/eco_vt.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha

@@ -183,7 +183,7 @@ Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | One stage each, from the previous stage's database in `build/ebro_dwb/` |
 | `make eco` | The timing ECO on the routed database: clock leaf sizing, design, setup and hold repair on extracted parasitics, then detailed routing of the whole design again from its guides |
-| `make eco-vt` | Hold misses under 6 ps that the ECO's reroute leaves, closed by LVT/SLVT swaps that move no wire. `final` reads its database |
+| `make eco-vt` | LVT/SLVT swaps that move no wire: setup misses under 6 ps at SS, chosen with SS alone and kept only where FF and TT alone keep 6 ps of hold through the cell, then hold misses under 6 ps that the ECO's reroute leaves. `final` reads its database |
 | `make views` | The hand-off views of the final database in `build/ebro_dwb/views/`, and the check that their port lists agree (`make views-bad-case` shows it failing on damaged views) |
 | `make signoff` | Every stage from a clean build folder to the GDS and views, the whole `signoff run` of `signoff/ebro_dwb.toml`, then the project's own checks on the final database |
 | `make metal-eco-final ECO=eco/NAME`, `metal-eco-views` | A metal-only change on the final database (synthesis of the changed sources, the netlist comparison, the mapping onto spares, the routing of the touched nets, GDS) and its views, in `build/ebro_dwb_NAME/` (`doc/integration.rst`, section Metal-only changes) |
