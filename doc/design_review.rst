@@ -186,6 +186,22 @@ README, not here.
      - The regrouping measures a register's distance from its leaf buffer, behind any wire
        buffers
      - Tree-stage estimate on run 14's placement, sign-off clocks once routed
+   * - l
+     - The zone scan index (260 and 133 sinks) and the descriptor builder's lerp axis (140)
+       and step bit 1 (41) were datapath selects over the 24-sink limit, in files that
+       were locked at the time
+     - Moderate
+     - Copies that take the register's next value, with an assertion that each equals its
+       register, sized from the synthesized fanout (at most 18 sinks a copy)
+     - Own fanout check, bench assertions, sign-off equiv, run 15
+   * - m
+     - Three AXI read-path port registers hung 32 um from their leaf, under the tree
+       stage's regrouping distance, and came 44.1 ps after the mean arrival at FF on the
+       routed tree, against the port skew limit of 44.45 ps (run 15)
+     - Moderate
+     - The ECO stage moves a port register more than 34 ps from the mean at SS or FF to a
+       leaf of the same root whose register within 20 um is nearer the mean
+     - Sign-off clocks, run 15
 
 
 Open points

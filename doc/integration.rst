@@ -8,10 +8,9 @@ was fixed at RTL freeze from the synthesized area: a core of 244.512 x 152.820 u
 of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal pins are on
 the south edge, and the block uses M1 to M7.
 
-The views in ``handoff/`` are those of run 14, the build of release 1.3's commit
-``dc6ec35``, a base-layer revision with release 1.2's function (section Release 1.3 below).
-Release 1.3 is not signed off yet, since run 14 failed sign-off's port register skew, and a
-later build will replace these views.
+The views in ``handoff/`` are those of run 15, the signing build of release 1.3, a
+base-layer revision with release 1.2's function (section Release 1.3 below). Release 1.3
+is not signed off while its power goal stays open (README, section Status).
 Release 1.2 (commit ``4645b02``) is the current signed-off release, a metal-only change on
 release 1.1's base layers in which AXI_ATTR resets to 0x0C23, and earlier releases build
 their views from their own commits. The clock figures below come from the views that
@@ -194,8 +193,8 @@ insertion delay, which brings it to the block's registers together with the top'
 
 In releases 1.1 and 1.2 the ``clk`` pin presents 14.4 fF at SS (8.7 fF in release 1.0),
 because the port's wire runs about 90 um north to the tree's first buffer above the bank
-field. In release 1.3 the pin drives one BUFx4 beside it and presents 1.47 fF at SS and
-1.70 fF at FF (run 14's Liberty models).
+field. In release 1.3 the pin drives one buffer beside it and presents 0.79 fF at SS and
+0.91 fF at FF (run 15's Liberty models).
 
 The mean is printed in the log of each model's session, and the minimum and maximum are
 the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs for a rising edge. With
@@ -350,34 +349,32 @@ Release 1.3
 Release 1.3 rebuilds every layer below the top metal with release 1.2's function, outline
 and pins. The LEF's pin sections are byte-equal to release 1.2's, and the pin order file is
 unchanged. The LEF's blanket obstruction on each of its eleven layers now ends at
-y = 153.923 um instead of 153.959 um. The top sees these changes in run 14's views:
+y = 154.067 um instead of 153.959 um. The top sees these changes in run 15's views:
 
-.. list-table:: Liberty models, release 1.2 against run 14 (ps unless stated)
+.. list-table:: Liberty models, release 1.2 against run 15 (ps unless stated)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.2, SS / FF
-     - Run 14, SS / FF
+     - Run 15, SS / FF
    * - ``clk`` pin capacitance (fF)
      - 14.39 / 14.62
-     - 1.47 / 1.70
+     - 0.79 / 0.91
    * - Clock tree path, min to max
      - 296.2 to 451.1 / 182.2 to 287.1
-     - 327.0 to 522.9 / 194.4 to 331.6
+     - 307.5 to 506.0 / 186.2 to 298.7
    * - Clock to output, range
      - 541.7 to 957.2 / 319.9 to 529.4
-     - 575.4 to 1068.3 / 328.0 to 614.9
+     - 559.5 to 985.9 / 320.0 to 556.1
    * - Input hold arcs, range
      - 244.6 to 300.7 / 147.3 to 191.7
-     - 197.0 to 355.3 / 135.8 to 211.9
+     - 171.6 to 311.2 / 134.4 to 194.9
 
-The mean clock arrival at the registers is 465.8 ps at SS in run 14, against 424.3 ps in
+The mean clock arrival at the registers is 441.1 ps at SS in run 15, against 424.3 ps in
 release 1.2, because the port buffer, the smaller branch buffers and the longer bank leads
-add delay. The block drew 45.3 mW on the workload in run 14, 20.7 mW of it in standard
-cells, against 46.2 and 21.7 mW in release 1.2. The macros' share is unchanged. The commit
-after run 14 changes the free tree's branch placement, so the signed-off views will differ
-from run 14's.
+add delay. The block drew 45.5 mW on the workload in run 15, 20.9 mW of it in
+standard cells, against 46.2 and 21.7 mW in release 1.2. The macros' share is unchanged.
 
 
 Metal-only changes

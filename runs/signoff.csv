@@ -1,21 +1,21 @@
 name,figure,value
 ebro_dwb,bench_cycles,32759
 ebro_dwb,bench_pixels_per_cycle,1.62
-ebro_dwb,cell_area_um2,11169.1
+ebro_dwb,cell_area_um2,11262.8
 ebro_dwb,core_area_um2,37366.3
 ebro_dwb,die_area_um2,38229.2
-ebro_dwb,excepted_endpoints,126
+ebro_dwb,excepted_endpoints,102
 ebro_dwb,exceptions,8
-ebro_dwb,hold_slack_ns,0.008736
+ebro_dwb,hold_slack_ns,0.007787
 ebro_dwb,max_delays_ns,10.889
 ebro_dwb,multicycles,3
 ebro_dwb,period_ns,0.889
-ebro_dwb,power_mw,45.3134
-ebro_dwb,setup_slack_ns,0.011945
-ebro_dwb,standard_cell_power_mw,20.7421
-ebro_dwb,synth_cells,74117
-ebro_dwb,timed_endpoints,47682
-ebro_dwb,wire_length_um,454097
+ebro_dwb,power_mw,45.4802
+ebro_dwb,setup_slack_ns,0.007118
+ebro_dwb,standard_cell_power_mw,20.9359
+ebro_dwb,synth_cells,74821
+ebro_dwb,timed_endpoints,47950
+ebro_dwb,wire_length_um,454283
 ebro_dwb_eco1,bench_cycles,32759
 ebro_dwb_eco1,bench_pixels_per_cycle,1.62
 ebro_dwb_eco1,cell_area_um2,11291.7

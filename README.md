@@ -10,49 +10,47 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows run 14's routed design, release 1.3's signing run. The four
+The picture shows run 15's routed design, release 1.3's signing run. The four
 tile-cache banks stand on the south edge behind the read-data pins, the vertex buffers sit
 in the north-west corner and the staging buffers in the north-east corner.
 
 ## Status
 
-**Release 1.3** is a base-layer revision, and it is not signed off. It keeps release 1.2's
-outline, pins and function and rebuilds every layer below the top metal. Release 1.2's
-AXI_ATTR reset now stands in `rtl/`, the testbench, the model and the cases, and the bench's
-twelve runs, coverage and the mutant bars pass on `rtl/` itself. The clock port drives its
-own BUFx4 beside the pin, tree buffers stay out of the bank field where their nets would
-cross a bank, the gated trees' branch buffers and the clock gates' delay chain are sized
-from BUFx4, hold repair may use the kit's HB hold cells, and the bank leads follow the
-routed bank slacks. The ECO stage repairs setup to a 6 ps margin. The pair counter's low
-bits have 14 copies, one for each mesh x-fraction copy, and the fanout check judges every
-register by what it drives (`runs/14_release_1_3_signing.rst`).
+**Release 1.3** is a base-layer revision, and it is not signed off: its power goal is
+open. It keeps release 1.2's outline, pins and function and rebuilds every layer below the
+top metal. Release 1.2's AXI_ATTR reset stands in `rtl/`, the testbench, the model and the
+cases, and the bench's twelve runs, coverage and the mutant bars pass on `rtl/` itself. The
+clock port drives its own buffer beside the pin, tree buffers stay out of the bank field
+where their nets would cross a bank, hold repair may use the kit's HB hold cells, and the
+bank leads follow the routed bank slacks. Every datapath register drives at most 24 sinks:
+the pair counter, the zone scan index and the descriptor builder's lerp step have copies
+that take the register's next value. The ECO stage moves port registers that lie far from
+the mean clock arrival to a nearer leaf, and the threshold-swap stage closes the last setup
+misses, judged one corner a session (`runs/15_release_1_3_fanout_signing.rst`).
 
-Run 14 is `make signoff` from a clean checkout of `dc6ec35` with an empty build folder
-(3 h 01 min). Its sign-off passed 27 checks and failed one, with the power goal open:
+Run 15 is release 1.3's signing run. It began as `make signoff` from a clean checkout of
+`048fba9` with an empty build folder and ran to detailed routing. The ECO stage then
+stopped on a fault of OpenROAD's repair, and `make` went on in the same build folder at the
+commits that mend it (up to `7ef25ca`), which leave every earlier stage's inputs unchanged;
+a first sign-off there missed setup by 1.3 ps, and the threshold-swap stage now closes
+such misses. `signoff run --record` on the build at `f5113d7`, whose views are in
+`handoff/`, gave `SIGNOFF OPEN` with 28 checks passed and only the power goal open, and
+every own check passed on its final database. A `make signoff` from a clean checkout of
+one commit, start to end, has not been run for it yet.
 
-| Item | Limit or goal | Run 14 | Run 13 | Release 1.2 (run 12) | State |
+| Item | Limit or goal | Run 15 | Run 14 | Release 1.2 (run 12) | State |
 |---|---|---|---|---|---|
-| Port register skew | within 44.45 ps of the mean arrival | 56.3 ps at SS (2 registers), 48.3 at TT (34), 54.2 at FF (57) | 31.1 ps | 32.0 ps | failed |
-| Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.742 mW (-4.2%) | 20.622 mW | 21.654 mW | open, on `signoff/pending` |
-| Clock-pin slew at TT | <= 60 ps | 52.3 ps | 112.0 ps | 48.1 ps | met |
-| Setup at SS after power recovery | >= +5 ps | +11.9 ps | +1.4 ps | +6.6 ps | met |
-| Hold at SS, TT, FF | >= +5 ps | +9.9, +11.9, +8.7 ps | +9.9, +12.4, +7.4 ps | +16.6, +13.6, +6.4 ps | met |
-| Placed cells, cell area | <= 84,238, <= 11,291.72 um2 | 82,602, 11,169.1 um2 | 82,990, 11,162.6 | 84,238, 11,291.7 | met |
+| Port register skew | within 44.45 ps of the mean arrival | 31.5 ps at SS, 23.6 at TT, 33.4 at FF | 56.3, 48.3, 54.2 ps | 32.0 ps | met |
+| Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.936 mW (-3.3%) | 20.742 mW | 21.654 mW | open, on `signoff/pending` |
+| Clock-pin slew at TT | <= 60 ps | 50.1 ps | 52.3 ps | 48.1 ps | met |
+| Setup at SS after power recovery | >= +5 ps | +7.1 ps | +11.9 ps | +6.6 ps | met |
+| Hold at SS, TT, FF | >= +5 ps | +8.0, +12.8, +7.8 ps | +9.9, +11.9, +8.7 ps | +16.6, +13.6, +6.4 ps | met |
+| Placed cells, cell area | <= 84,238, <= 11,291.72 um2 | 83,496, 11,262.8 um2 | 82,602, 11,169.1 | 84,238, 11,291.7 | met |
+| Register fanout | <= 24 sinks per datapath register | 24 at most, none pending | 4 registers over, pending | not judged | met |
 
-The late port registers hang on one free-tree branch that stood above the bank field while
-its parent stayed in a channel, so their clock ran down, back up and down again. Two
-AXI_ATTR output registers hang on a gated leaf that spans 100 um of the south edge. Commit
-`17fceaf` lifts every free-tree branch that feeds a lifted one as well. On run 14's
-placement the tree stage's estimate then puts the free tree's port registers within +6 ps of
-the mean, and global route read -8.1 ps of setup after its repair (run 14: -0.3 ps). The
-next commit measures the regrouping of far registers from the leaf buffer, so the two
-AXI_ATTR registers move to a nearer leaf, and the tree stage's estimate then puts every port
-register within +29 ps of the mean, with -4.3 ps of setup at global route. Neither change is
-routed. Every
-own check passed on run 14's final database, the fanout check as OPEN: the zone scan index
-(260 sinks), the lerp axis (140) and a lerp step bit (41) of locked RTL are over 24 and
-stand on the pending list. The `clk` pin presents 1.47 fF at SS (14.4 fF in release 1.2).
-Leakage at SS, 100 C with the workload's activity is 2.05 mW (release 1.2: 2.12 mW).
+The `clk` pin presents 0.79 fF at SS (14.4 fF in release 1.2). Leakage at SS, 100 C with
+the workload's activity is 2.05 mW (release 1.2: 2.12 mW). Standard-cell power is 0.19 mW
+above run 14's, and the goal stays on the pending list; the run record splits it by class.
 
 Release 1.3 is signed off only when `make signoff` from a clean checkout of its release
 commit gives `SIGNOFF OPEN` with only the power row pending (or `SIGNOFF PASS`) and every own
@@ -119,7 +117,7 @@ a reason from a report, a review finding or a failing test, given in its commit.
 | Clock-pin slew at TT | <= 60 ps | 48.1 ps | 11, sign-off clocks | met |
 | Slew and capacitance | Liberty's limits | 0 pins over, worst 284 ps of 320 at SS | 11, sign-off electrical | met |
 | Stage balance at SS | every pixel stage 70% to 100% | all seven within | 11, own check | met |
-| Register fanout | <= 24 sinks per datapath register, with or without a reset | in release 1.2 the pair counter (256 sinks) and three registers of locked RTL were over, unjudged; run 14: the pair counter is copied, and the zone scan index (260), lerp axis (140) and lerp step bit (41) stay over | 14, own check | open, on `signoff/pending` |
+| Register fanout | <= 24 sinks per datapath register, with or without a reset | 24 at most (`u_blender.vertex_read_buffer_r`) | 15, own check | met |
 | Netlist against RTL | equal | equiv and rtl pass against release 1.2's patched RTL | 11, sign-off | met |
 | Spare cells | about 1%, a full cluster within 25 um of every register | 1,140 cells in 76 clusters, farthest register 22.0 um, 20 used by release 1.2 | 11, own check | met |
 | Metal-only change (release 1.2) | no cell added, removed, moved or resized, upper masks kept | 0 cells changed, 41 nets rerouted on M2 to M4, M5 to M9 and V4 upward unchanged | 11, sign-off frozen | met |
@@ -137,9 +135,15 @@ run 11's, and the decap figures run 10's. Short excerpts of the reports are in
 
 Open findings that fail no check:
 
-- Release 1.1's free-half clock spread (8.8 ps) and its bank leads are answered in release
-  1.3 (run 14: 6.9 ps, run 13: 3.6 ps; with leads from run 13's routed slacks every bank of
-  run 14 kept at least 29 ps of setup on both sides before the ECO).
+- Release 1.1's free-half clock spread (8.8 ps) is 7.0 ps in run 15 (run 14: 6.9 ps, run
+  13: 3.6 ps; aim 5 ps), and the gated half's spread rose to 12.4 ps (run 14: 6.0 ps). With
+  leads from run 13's routed slacks every bank of run 15 kept at least 18.2 ps of setup on
+  both sides before the ECO (bank 0's output side; run 14: 29 ps).
+- The flow's stages before the threshold swap read the SDC before the parasitics, so its
+  port budgets hang from another reference register than sign-off's, and their repairs
+  judge input and output paths against it (run 15, SS alone with the SDC read first: -36.2
+  ps on one input path where sign-off reads -1.3 ps). Only the threshold swap's setup
+  sessions read them in sign-off's order.
 - In release 1.2 the two shadow AXI_ATTR bits whose spares are 44 um away
   (`shadow_arcache_r[1]`, `shadow_arqos_r[3]`) lost about 360 ps of setup slack at SS in the
   flow's timing, and keep 163 ps. The ten changed registers all gained hold margin.
@@ -155,7 +159,7 @@ Open findings that fail no check:
 `build/ebro_dwb/views/`: the LEF abstract, the final netlist with and without supply pins,
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east, and `make signoff` builds them before its sign-off run, whose
-`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 14's
+`rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 15's
 LEF, both Liberty models and pin order file, release 1.3's signing run. Its LEF pin
 sections and pin order are byte-equal to release 1.2's, whose views build from commit
 `4645b02`. The Liberty models rest on the
@@ -213,5 +217,5 @@ Other targets:
 | `signoff/` | Sign-off configuration and the locked limits |
 | `doc/` | Specification, interface, integration notes and the design review table |
 | `runs/` | The table of runs and a record of each run that decided something |
-| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now run 14's |
+| `handoff/` | The committed hand-off views (LEF, SS and FF Liberty, pin order), now run 15's |
 | `eco/` | The scripts and make stages of a metal-only change on spare cells. Release 1.2's change on them runs at commit `4645b02`, which holds its patches; no change folder is in the tree now |
