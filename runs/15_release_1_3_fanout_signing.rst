@@ -309,7 +309,9 @@ What failed or went unchecked
   from another reference register than sign-off's; only the threshold swap's setup
   sessions read them in sign-off's order.
 - Sign-off counts 102 excepted endpoints against run 14's 126, with the same eight
-  exceptions; the difference was not traced.
+  exceptions. CI's early run on the placed design read 112 at ``14f419b``, before the scan
+  index and step registers took ``keep``, and 102 at ``378e303``, so the count follows the
+  synthesized netlist; which endpoints left was not traced.
 - The gated half's clock spread rose to 12.4 ps and was not traced.
 - ``port_clock_root`` in ``flow/lib/port_clock.tcl`` repeats ``clock_branch`` of the tree
   stage, which could not change without running the tree stage again.

@@ -46,7 +46,7 @@ one commit, start to end, has not been run for it yet.
 | Setup at SS after power recovery | >= +5 ps | +7.1 ps | +11.9 ps | +6.6 ps | met |
 | Hold at SS, TT, FF | >= +5 ps | +8.0, +12.8, +7.8 ps | +9.9, +11.9, +8.7 ps | +16.6, +13.6, +6.4 ps | met |
 | Placed cells, cell area | <= 84,238, <= 11,291.72 um2 | 83,496, 11,262.8 um2 | 82,602, 11,169.1 | 84,238, 11,291.7 | met |
-| Register fanout | <= 24 sinks per datapath register | 24 at most, none pending | 4 registers over, pending | not judged | met |
+| Register fanout | <= 24 sinks per datapath register | 24 at most, none pending | 4 registers over, pending | pair counter 256, not judged | met |
 
 The `clk` pin presents 0.79 fF at SS (14.4 fF in release 1.2). Leakage at SS, 100 C with
 the workload's activity is 2.05 mW (release 1.2: 2.12 mW). Standard-cell power is 0.19 mW
