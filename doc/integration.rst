@@ -9,7 +9,8 @@ of 246.672 x 154.980 um (38,229 um2), with the long edge south. All 475 signal p
 the south edge, and the block uses M1 to M7.
 
 The views in ``handoff/`` are those of run 15, the signing build of release 1.3, a
-base-layer revision with release 1.2's function (section Release 1.3 below). Release 1.3
+base-layer revision with release 1.2's function (section Release 1.3 below). Run 16, a
+``make signoff`` from a clean checkout of ``2b77b6d``, rebuilt them byte-equal. Release 1.3
 is not signed off while its power goal stays open (README, section Status).
 Release 1.2 (commit ``4645b02``) is the current signed-off release, a metal-only change on
 release 1.1's base layers in which AXI_ATTR resets to 0x0C23, and earlier releases build

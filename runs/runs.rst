@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at SS for setup and FF for hold,
-with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10, 11, 12, 13, 14 and 15, whose
+with both corners loaded in the flow's own session, except runs 03, 06, 07a, 07, 07c, 08, 09, 10, 11, 12, 13, 14, 15 and 16, whose
 figures are sign-off's on extracted parasitics. Area is the standard-cell area with scan flops (macros,
 9,831 um2, come on top). Each run has a record beside this table. ``signoff.csv`` holds
 sign-off's main figures of run 09, written by ``signoff run signoff/ebro_dwb.toml --record``
@@ -11,7 +11,8 @@ with the same figures. The rows of ``ebro_dwb_eco1`` are release 1.2's, from run
 by ``signoff run signoff/ebro_dwb_eco1.toml --record`` on run 11's build at ``64597bd``.
 The same run with ``--record`` on run 12's build, the release run, wrote them again
 byte-equal. The rows of ``ebro_dwb`` are now run 15's, written by ``signoff run
-signoff/ebro_dwb.toml --record`` on its build at ``f5113d7``.
+signoff/ebro_dwb.toml --record`` on its build at ``f5113d7``. Run 16's sign-off passed that check
+with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +204,14 @@ signoff/ebro_dwb.toml --record`` on its build at ``f5113d7``.
      - 11,169
    * - 15
      - Release 1.3 with the scan index and lerp step copies: ``make signoff`` from a clean checkout of ``048fba9`` to detailed routing, then the ECO and later stages in the same build at ``7ef25ca`` after the ECO's repair stopped (RSZ-0074); ``SIGNOFF OPEN``, 28 passed, only the power goal open (20.94 of 19.49 mW)
+     - +7.1
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 11,263
+   * - 16
+     - Release 1.3 from one clean checkout: ``make signoff`` of ``2b77b6d`` start to end (2 h 46 min); every stage output equals run 15's apart from dates and the order of two SDC lines; ``SIGNOFF OPEN``, 29 passed, only the power goal open (20.94 of 19.49 mW)
      - +7.1
      - 0
      - +7.8 (FF)

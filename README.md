@@ -10,7 +10,8 @@ read port.
 
 ![Routed Ebro-DWB](runs/layout.png)
 
-The picture shows run 15's routed design, release 1.3's signing run. The four
+The picture shows release 1.3's routed design, from run 15, whose final database run 16
+rebuilt byte for byte. The four
 tile-cache banks stand on the south edge behind the read-data pins, the vertex buffers sit
 in the north-west corner and the staging buffers in the north-east corner.
 
@@ -35,10 +36,16 @@ commits that mend it (up to `7ef25ca`), which leave every earlier stage's inputs
 a first sign-off there missed setup by 1.3 ps, and the threshold-swap stage now closes
 such misses. `signoff run --record` on the build at `f5113d7`, whose views are in
 `handoff/`, gave `SIGNOFF OPEN` with 28 checks passed and only the power goal open, and
-every own check passed on its final database. A `make signoff` from a clean checkout of
-one commit, start to end, has not been run for it yet.
+every own check passed on its final database.
 
-| Item | Limit or goal | Run 15 | Run 14 | Release 1.2 (run 12) | State |
+Run 16 is `make signoff` from a clean checkout of `2b77b6d` with an empty build folder,
+start to end in one call (2 h 46 min on 8 threads). Every stage output equals run 15's byte
+for byte, apart from dates and the order of two lines in each view SDC, so the figures
+below are both runs'. Its sign-off gave `SIGNOFF OPEN` with 29 checks passed, `rebuilt`
+and `record` among them, and only the power goal open, and every own check passed
+(`runs/16_release_1_3_clean_signing.rst`).
+
+| Item | Limit or goal | Runs 15 and 16 | Run 14 | Release 1.2 (run 12) | State |
 |---|---|---|---|---|---|
 | Port register skew | within 44.45 ps of the mean arrival | 31.5 ps at SS, 23.6 at TT, 33.4 at FF | 56.3, 48.3, 54.2 ps | 32.0 ps | met |
 | Standard-cell power on the workload | <= 19.488 mW (90% of 21.654) | 20.936 mW (-3.3%) | 20.742 mW | 21.654 mW | open, on `signoff/pending` |
@@ -52,9 +59,8 @@ The `clk` pin presents 0.79 fF at SS (14.4 fF in release 1.2). Leakage at SS, 10
 the workload's activity is 2.05 mW (release 1.2: 2.12 mW). Standard-cell power is 0.19 mW
 above run 14's, and the goal stays on the pending list; the run record splits it by class.
 
-Release 1.3 is signed off only when `make signoff` from a clean checkout of its release
-commit gives `SIGNOFF OPEN` with only the power row pending (or `SIGNOFF PASS`) and every own
-check passes. `signoff run --release` cannot pass while the power goal is open.
+Release 1.3 is not signed off: only `SIGNOFF PASS` is, and the power goal keeps sign-off
+at `SIGNOFF OPEN`. `signoff run --release` cannot pass while that goal is open.
 
 **Release 1.2** is a metal-only change on release 1.1's base layers: both copies of
 AXI_ATTR reset to 0x0C23 instead of 0 (`doc/interface.rst`, section Registers). It is made
@@ -136,7 +142,10 @@ run 11's, and the decap figures run 10's. Short excerpts of the reports are in
 Open findings that fail no check:
 
 - Release 1.1's free-half clock spread (8.8 ps) is 7.0 ps in run 15 (run 14: 6.9 ps, run
-  13: 3.6 ps; aim 5 ps), and the gated half's spread rose to 12.4 ps (run 14: 6.0 ps). With
+  13: 3.6 ps; aim 5 ps), and the gated half's spread rose to 12.4 ps (run 14: 6.0 ps). The
+  gated spread lies between subtrees: the routed tree reaches the mesh fetch's registers
+  15.5 ps and the AXI reader's 22.9 ps later than the tree stage's estimate, and the
+  filters' 11 to 13 ps and the phase weights' 20.4 ps earlier; why was not traced. With
   leads from run 13's routed slacks every bank of run 15 kept at least 18.2 ps of setup on
   both sides before the ECO (bank 0's output side; run 14: 29 ps).
 - The flow's stages before the threshold swap read the SDC before the parasitics, so its
@@ -144,6 +153,9 @@ Open findings that fail no check:
   judge input and output paths against it (run 15, SS alone with the SDC read first: -36.2
   ps on one input path where sign-off reads -1.3 ps). Only the threshold swap's setup
   sessions read them in sign-off's order.
+- Sign-off's `rtl` check passes in runs 15 and 16, but 719 of its 35,574 compare points
+  (`u_blender.product_blue_high_r` among them) rest on 20,000 random cycles, not on a
+  proof.
 - In release 1.2 the two shadow AXI_ATTR bits whose spares are 44 um away
   (`shadow_arcache_r[1]`, `shadow_arqos_r[3]`) lost about 360 ps of setup slack at SS in the
   flow's timing, and keep 163 ps. The ten changed registers all gained hold margin.
@@ -160,7 +172,8 @@ Open findings that fail no check:
 SS and FF Liberty models, SS and FF SPEF, SDC for the modes `func` and `shift`, and the pin
 order from west to east, and `make signoff` builds them before its sign-off run, whose
 `rebuilt` check holds them equal to the views committed in `handoff/`. `handoff/` holds run 15's
-LEF, both Liberty models and pin order file, release 1.3's signing run. Its LEF pin
+LEF, both Liberty models and pin order file, release 1.3's signing run, which run 16
+rebuilt byte-equal from a clean checkout. Its LEF pin
 sections and pin order are byte-equal to release 1.2's, whose views build from commit
 `4645b02`. The Liberty models rest on the
 SRAMs' typical-only views, so their figures are estimates. `doc/integration.rst` gives what the top needs.
