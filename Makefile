@@ -208,7 +208,7 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out build/signoff/$(DESIGN).function
 
-ci-rtl-checks: check-reset-x check-latency
+ci-rtl-checks: check-reset-x check-four-state check-latency
 
 include checks.mk
 include views.mk

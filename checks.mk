@@ -16,18 +16,18 @@ CHECKS_DESIGN  ?= design.json
 CHECK_CASES    := tests/cases/checks
 CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: checks check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
-        check-spares check-spares-change scan-chains-traced check-trace-bad \
-        checks-bad check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
-        check-scan-shift-bad check-spares-bad
+.PHONY: checks check-reset-x check-four-state check-latency check-stage-balance check-fanout check-slvt \
+        check-scan-shift check-spares check-spares-change scan-chains-traced check-trace-bad \
+        checks-bad check-reset-x-bad check-four-state-bad check-latency-bad check-stage-balance-bad \
+        check-fanout-bad check-slvt-bad check-scan-shift-bad check-spares-bad
 
 # Every check runs even when an earlier one fails, and the target fails if any did. A check
 # that ends OPEN has misses that are all on the pending list, and is counted apart.
 checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@failed=""; open=""; \
-	for check in check-reset-x check-latency check-stage-balance check-fanout check-slvt check-scan-shift \
-	        check-spares; do \
+	for check in check-reset-x check-four-state check-latency check-stage-balance check-fanout check-slvt \
+	        check-scan-shift check-spares; do \
 	    $(CHECKS_MAKE) $$check > $(CHECKS_BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    cat $(CHECKS_BUILD)/$$check.log; \
 	    if grep -q "^OPEN " $(CHECKS_BUILD)/$$check.log; then open="$$open $$check"; fi; \
@@ -38,6 +38,11 @@ checks:
 
 check-reset-x:
 	python3 scripts/check_reset_x.py $(if $(CHECKS_RTL),--rtl $(CHECKS_RTL)) --build $(CHECKS_BUILD)/reset_x
+
+# The top-level bench's runs with four states, as many at once as the flow has threads
+check-four-state:
+	python3 scripts/check_four_state.py $(if $(CHECKS_RTL),--rtl $(CHECKS_RTL)) -j $(NUM_CORES) \
+	    --build $(CHECKS_BUILD)/four_state
 
 check-latency:
 	python3 scripts/check_latency.py --design $(CHECKS_DESIGN) --build $(CHECKS_BUILD)/latency
@@ -86,8 +91,8 @@ endef
 
 checks-bad:
 	@failed=""; \
-	for check in check-reset-x-bad check-latency-bad check-stage-balance-bad check-fanout-bad check-slvt-bad \
-	        check-scan-shift-bad check-trace-bad check-spares-bad; do \
+	for check in check-reset-x-bad check-four-state-bad check-latency-bad check-stage-balance-bad check-fanout-bad \
+	        check-slvt-bad check-scan-shift-bad check-trace-bad check-spares-bad; do \
 	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bad-input demonstrations failed:$$failed"; exit 1; fi; \
@@ -102,6 +107,19 @@ check-reset-x-bad:
 	cp -r rtl $(CHECKS_BUILD)/reset_x_bad/
 	patch -p1 -d $(CHECKS_BUILD)/reset_x_bad < $(CHECK_CASES)/reset_x_bad.patch
 	$(call expect_failure,$(reset_x_bad),reset_x_bad,pix_valid=x)
+
+# The smoothstep's clamp below zero loses its driver in a patched copy of the RTL. Two-state
+# simulation reads the floating net as 0, where no output changes; the identity run fails
+# with four states.
+four_state_bad = python3 scripts/check_four_state.py --rtl $(CHECKS_BUILD)/four_state_bad/rtl --runs test=identity \
+    --build $(CHECKS_BUILD)/four_state_bad
+
+check-four-state-bad:
+	rm -rf $(CHECKS_BUILD)/four_state_bad
+	mkdir -p $(CHECKS_BUILD)/four_state_bad
+	cp -r rtl $(CHECKS_BUILD)/four_state_bad/
+	patch -p1 -d $(CHECKS_BUILD)/four_state_bad < $(CHECK_CASES)/four_state_bad.patch
+	$(call expect_failure,$(four_state_bad),four_state_bad,test=identity.*BENCH FAIL)
 
 # A log one cycle over the limit, and one without the latency lines
 check-latency-bad:

@@ -232,6 +232,12 @@ that passes.
        ``BUILD_MULTIPLY`` cycle before that, since the span changes only in ``BUILD_SPAN``.
        Sign-off's proofs of them time out, so they count as survivors. The mutant bars
        still pass
+   * - Two-state simulation reads a net that nothing drives as 0
+     - Sign-off's bench and mutants run with two states, so a lost driver whose net should
+       read as 0 in every reachable state passes them: the smoothstep's clamp below zero
+       never acts, since the cube is never above the square. The bench's four-state runs
+       show such a net as unknown, but only where the unknown reaches a port, and they
+       leave out the RTL's assertions, which Icarus cannot read
    * - The macro models cannot show a read of stale data
      - Each macro's clock is gated on its chip enable, so a macro gets no edge in an idle
        cycle and its model keeps the last word instead of going unknown. A unit that used

@@ -29,6 +29,18 @@ that take the register's next value. The ECO stage moves port registers that lie
 the mean clock arrival to a nearer leaf, and the threshold-swap stage closes the last setup
 misses, judged one corner a session (`runs/15_release_1_3_fanout_signing.rst`).
 
+The bench's twelve runs also run with four states, in Icarus Verilog (`make
+check-four-state`, in CI), where a net that nothing drives is unknown; the bench fails when
+an output is unknown after reset, or a data output while its valid is high. Sign-off's bench
+and mutants run with two states, where such a net reads as 0. On `rtl/` all twelve runs pass
+with four states (the check's run on the commit that adds it, 4 min 28 s on 8 threads).
+Removing the driver of the smoothstep's clamp below zero (`smooth_below` in the zone
+blender) passes every two-state run, and no two-state run can show it: the clamp never
+acts, since the cube is never above the square and three squares less two cubes is never
+negative. With four states the net is unknown, and on a copy of `rtl/` without that line
+all twelve runs fail on an unknown read address (the check's run on the commit that adds
+it); `make checks-bad` shows it on the identity run.
+
 Run 15 is release 1.3's signing run. It began as `make signoff` from a clean checkout of
 `048fba9` with an empty build folder and ran to detailed routing. The ECO stage then
 stopped on a fault of OpenROAD's repair, and `make` went on in the same build folder at the
@@ -190,9 +202,9 @@ The test command, which CI runs:
     make ci
 
 It runs the reference model's tests, the RTL's functional sign-off checks on `rtl/` (lock,
-design, bench with its twelve runs, coverage and mutants), the project's RTL-level checks,
-and the flow through placement with its floorplan and constraint checks and sign-off's early
-run.
+design, bench with its twelve runs, coverage and mutants), the project's RTL-level checks
+(four-state reset, the bench's runs with four states, latency), and the flow through
+placement with its floorplan and constraint checks and sign-off's early run.
 
 Other targets:
 
@@ -206,7 +218,7 @@ Other targets:
 | `make metal-eco-final ECO=eco/NAME`, `metal-eco-views` | A metal-only change on the final database (synthesis of the changed sources, the netlist comparison, the mapping onto spares, the routing of the touched nets, GDS) and its views, in `build/ebro_dwb_NAME/` (`doc/integration.rst`, section Metal-only changes) |
 | `make metal-eco-slack ECO=eco/NAME` | Setup and hold slack of the changed registers at SS, TT and FF, before and after the change |
 | `make metal-eco-diff-bad` (or `eco1-diff-bad`) | The netlist comparison on two equal netlists, which it must fail |
-| `make checks`, `make checks-bad` | The project's own checks (reset, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
+| `make checks`, `make checks-bad` | The project's own checks (reset, the bench's runs with four states, latency, stage balance, fanout, SLVT share, scan shift, spare cells), and each check on a bad input that it must fail |
 | `make clock-compare` | Routed minus estimated clock arrival at the registers, for the free and the gated half of the tree, and the delay cells that balancing placed |
 | `make clock-branches` | The same difference traced up the tree: its spread within groups of registers that share a net, the branch nets' extracted capacitance against their Steiner length, and a fit of every clock net's capacitance to length and pin count |
 | `make bank-slacks` | Each SRAM's routed setup and hold slack on its input and output side, its clock lead and the delay cells on its branch, before the ECO |
