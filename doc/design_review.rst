@@ -237,7 +237,9 @@ that passes.
        read as 0 in every reachable state passes them: the smoothstep's clamp below zero
        never acts, since the cube is never above the square. The bench's four-state runs
        show such a net as unknown, but only where the unknown reaches a port, and they
-       leave out the RTL's assertions, which Icarus cannot read
+       leave out the RTL's assertions, which Icarus cannot read. Their monitor reads the
+       ports on the falling clock edge, so an unknown that comes and goes between two
+       falling edges is not seen
    * - The macro models cannot show a read of stale data
      - Each macro's clock is gated on its chip enable, so a macro gets no edge in an idle
        cycle and its model keeps the last word instead of going unknown. A unit that used

@@ -1200,8 +1200,8 @@ place where the active copy's reset value can be seen.
 
 The project's own checks cover what sign-off does not measure: a four-state simulation in
 which no control output is unknown after reset, the bench's runs with four states, in which
-a net that nothing drives is unknown and no output may be unknown after reset nor a data
-output while its valid is high, a scan shift simulation through every chain, the
+a net that nothing drives is unknown and a monitor beside the bench fails a run when an
+output is unknown after reset or a data output while its valid is high, a scan shift simulation through every chain, the
 floorplan check (utilization, aspect ratio, keep-outs, pin edge and order, macro halos and
 orientation, chains and routing layers), the SLVT share, the latency, the stage balance
 and the register fanout limit. Ebro-DWB is hardened as one flat level with no hardened

@@ -5,9 +5,10 @@ Run as: python3 scripts/check_four_state.py [--rtl FOLDER] [--runs TEXT] [-j N] 
 Sign-off's bench runs in Verilator, which has two states: a net that nothing drives reads
 as 0 there. Here the same bench, the same cases and the same plusargs (with the first
 clock's period added last, as sign-off does) run with four states, where such a net is
-unknown and the bench fails when an output is unknown after reset (or a data output while
-its valid is high) or a beat differs from the expected one. Icarus has no $stable, so the
-RTL's own assertions are left out here; the two-state runs check them.
+unknown. The bench fails when a beat differs from the expected one; a second top-level
+module, tests/four_state/dwb_unknown_monitor.sv, fails the run through the bench when an
+output is unknown after reset, or a data output while its valid is high. Icarus has no
+$stable, so the RTL's own assertions are left out here; the two-state runs check them.
 
 A run passes when it ends with exit code 0, its last BENCH line is BENCH PASS and it prints
 no BENCH FAIL. --runs keeps the runs whose plusargs contain the text.
@@ -22,6 +23,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 MODELS = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
+MONITOR = "tests/four_state/dwb_unknown_monitor.sv"
+MONITOR_TOP = "dwb_unknown_monitor"
 RUN_TIMEOUT_S = 1800
 
 
@@ -64,7 +67,7 @@ def main():
     bench = design["bench"]
     if bench["inc"] or design["inc"]:
         fail("include folders are not passed to Icarus here")
-    sources = MODELS + files + bench["files"]
+    sources = MODELS + files + bench["files"] + [MONITOR]
     missing = [name for name in sources if not Path(name).is_file()]
     if missing or not MODELS:
         fail(f"missing source {missing[0] if missing else 'tb/models/*.sv'}")
@@ -77,7 +80,7 @@ def main():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     image = build / "bench.vvp"
-    compile_command = ["iverilog", "-g2012", "-gno-assertions", "-s", bench["top"], "-o", str(image)] + sources
+    compile_command = ["iverilog", "-g2012", "-gno-assertions", "-s", bench["top"], "-s", MONITOR_TOP, "-o", str(image)] + sources
     try:
         result = subprocess.run(compile_command, capture_output=True, text=True)
     except FileNotFoundError:

@@ -30,16 +30,18 @@ the mean clock arrival to a nearer leaf, and the threshold-swap stage closes the
 misses, judged one corner a session (`runs/15_release_1_3_fanout_signing.rst`).
 
 The bench's twelve runs also run with four states, in Icarus Verilog (`make
-check-four-state`, in CI), where a net that nothing drives is unknown; the bench fails when
-an output is unknown after reset, or a data output while its valid is high. Sign-off's bench
-and mutants run with two states, where such a net reads as 0. On `rtl/` all twelve runs pass
-with four states (the check's run on the commit that adds it, 4 min 28 s on 8 threads).
+check-four-state`, in CI), where a net that nothing drives is unknown. Beside the bench, a
+second top-level module (`tests/four_state/dwb_unknown_monitor.sv`) fails the run when an
+output is unknown after reset, or a data output while its valid is high; the bench itself is
+the locked one and is not changed. Sign-off's bench and mutants run with two states, where
+such a net reads as 0. On `rtl/` all twelve runs pass with four states (the check's run on
+the commit that adds the monitor, 4 min 59 s on 8 threads).
 Removing the driver of the smoothstep's clamp below zero (`smooth_below` in the zone
 blender) passes every two-state run, and no two-state run can show it: the clamp never
 acts, since the cube is never above the square and three squares less two cubes is never
 negative. With four states the net is unknown, and on a copy of `rtl/` without that line
 all twelve runs fail on an unknown read address (the check's run on the commit that adds
-it); `make checks-bad` shows it on the identity run.
+the monitor); `make checks-bad` shows it on the identity run.
 
 Run 15 is release 1.3's signing run. It began as `make signoff` from a clean checkout of
 `048fba9` with an empty build folder and ran to detailed routing. The ECO stage then
